@@ -1,0 +1,159 @@
+Goldeneye-DPD interface
+=======================
+
+This document gives what you see at the ports and registers of ``dpd``. The
+filter function, number formats and pipeline are in *Goldeneye-DPD
+specification*.
+
+Ports
+-----
+
+Every input is driven by a ``sg13g2_buf_4`` and every output drives 20 fF.
+Budgets count from the mean clock arrival at the block's registers.
+
+=================  =====  =====  =========  ===================================================
+port               dir    bits   edge       function and timing in ``func``
+=================  =====  =====  =========  ===================================================
+``clk``            in     1      south      main clock, 8.695 ns
+``rst_n``          in     1      south      ``clk`` domain reset, active low, asynchronous
+``scan_en``        in     1      south      scan shift enable
+``test_mode``      in     1      south      test mode: bypasses reset synchronisers
+``scan_in``        in     8      south      scan chain inputs, 25% of the period
+``scan_out``       out    8      south      scan chain outputs, 25% of the period
+``in_data``        in     32     west       two samples, earlier in 15:0; input delay 3.9 ns
+``in_valid``       in     1      west       word valid; input delay 3.9 ns
+``dac_data``       out    32     east       two output samples; output delay 5.65 ns
+``dac_valid``      out    1      east       ``in_valid`` delayed by 10 cycles; output delay 5.65 ns
+``dac_sync``       in     1      east       clears state and history; input delay 5.65 ns
+``pclk``           in     1      north      APB clock, 20 ns, asynchronous to ``clk``
+``presetn``        in     1      north      APB reset, active low, asynchronous
+``paddr``          in     12     north      byte address; input delay 8 ns on ``pclk``
+``psel``           in     1      north      APB select; 8 ns
+``penable``        in     1      north      APB enable; 8 ns
+``pwrite``         in     1      north      APB direction; 8 ns
+``pwdata``         in     32     north      write data; 8 ns
+``prdata``         out    32     north      read data; output delay 8 ns
+``pready``         out    1      north      transfer done; 8 ns
+``pslverr``        out    1      north      transfer error, valid with ``pready``; 8 ns
+=================  =====  =====  =========  ===================================================
+
+In mode ``shift`` both clocks run at 40 ns and every port has 25% of the period
+as its budget.
+
+Register map
+------------
+
+The slave implements APB without ``pprot`` and ``pstrb``. Addresses are byte
+addresses; every register is 32 bits wide at a word-aligned address. Bits
+that a field does not use read as zero and are ignored on writes. Signed fields
+read back as the 12 or 10 bits written, not sign-extended.
+
+==========================  ========  ======  ==================  ==========================
+address                     name      access  field               reset
+==========================  ========  ======  ==================  ==========================
+0x000                       ID        RO      31:0                0x44504401
+0x004                       CONFIG    RO      2:0 ``FIR_TAPS``,   ``FIR_TAPS``, 10
+                                              15:8 latency
+0x008                       COMMIT    WO      any write commits   reads as 0
+0x100, 0x140                DECAY     RW      11:0 ``d``          0
+0x104, 0x144                DECAY2    RW      11:0 ``d2``         0
+0x108, 0x148                WEIGHT0   RW      11:0 ``w0``         0
+0x10C, 0x14C                WEIGHT1   RW      11:0 ``w1``         0
+0x110, 0x150                GAIN      RW      11:0 ``A``          0
+0x200 + 4i, i < FIR_TAPS    TAP       RW      11:0 ``h_i``        0x400 for i = 0, else 0
+0x300 + 8k, k < 4           ECHO      RW      9:0 ``r_k``         0
+0x304 + 8k, k < 4           DELAY     RW      9:0 ``D_k``         8
+==========================  ========  ======  ==================  ==========================
+
+The first address of a pair belongs to stage 1 and the second to stage 2.
+``CONFIG`` reads 0x00000A02 with ``FIR_TAPS`` = 2.
+
+A write to ``DELAY`` stores the value clamped to 8 to 1000, and reads back the
+stored value. Every coefficient register is a shadow: it takes effect only at
+the next commit.
+
+Errors
+~~~~~~
+
+A transfer ends with ``pslverr`` high, and changes nothing, when:
+
+* its address is not in the map (including ``TAP`` registers with
+  ``i >= FIR_TAPS`` and addresses above 0x33C),
+* ``paddr[1:0]`` is not zero,
+* it writes a read-only register (``ID``, ``CONFIG``),
+* the ``clk`` domain is in reset, as seen by the slave (see below).
+
+``prdata`` is zero when ``pslverr`` is high. ``prdata`` and ``pslverr`` are
+only meaningful in the cycle in which ``pready`` is high.
+
+Transfer timing
+~~~~~~~~~~~~~~~
+
+A transfer waits in its access phase, with ``pready`` low, for the request
+to cross to ``clk`` and the acknowledge to cross back: 4 to 6 ``pclk`` cycles
+for an ordinary access. A commit waits for its coefficient set to load
+(see *Goldeneye-DPD specification*, section *Coefficients and commit*), a few
+cycles more. After a transfer ends, the slave raises no new request until the
+acknowledge has fallen, so a back-to-back transfer waits about two cycles more.
+A transfer that is in its setup phase or access phase while the slave itself is
+held in reset waits with ``pready`` low and is served once the slave leaves
+reset.
+
+Where requests meet
+-------------------
+
+================================================  ==============================================================
+case                                              outcome
+================================================  ==============================================================
+APB write to a shadow during a commit             cannot happen: the commit's transfer holds the slave until
+                                                  every unit has loaded, so the write waits with ``pready`` low
+APB read of a shadow during a commit              waits likewise
+commit and clear tag on the same word             the word sees the new coefficients and a cleared state
+``dac_sync`` high on consecutive edges            every tagged word clears; the stream restarts at the last one
+delay change by commit                            takes effect at the committed word; for a new odd delay the
+                                                  earlier sample of that tap is zero in the first word only
+                                                  (*Odd delays across a commit*)
+SRAM port A and port B on one address, one edge   never happens, at any delay from 8 to 1000
+``in_valid`` low                                  the word enters as two zero samples; ``dac_valid`` low 10
+                                                  cycles later
+two writes to one shadow before a commit          the last one counts
+================================================  ==============================================================
+
+Resets and the APB handshake
+----------------------------
+
+The APB handshake has four phases: (1) request high, not yet taken by the
+core; (2) request high, the core performing the access; (3) request and
+acknowledge high, waiting for the slave; (4) request low, acknowledge still
+high. The outcomes below hold for a reset pulse of any length in any phase.
+
+======================================  ================================================================
+event                                   outcome
+======================================  ================================================================
+``rst_n`` low alone                     every ``clk`` register is reset (identity filter, ``D_k`` = 8);
+                                        ``in_valid`` is ignored and ``dac_valid`` is low; a transfer in
+                                        progress, or started while the slave sees the core in reset,
+                                        ends with ``pslverr`` high and leaves no lasting effect
+``rst_n`` released                      the core flushes its request synchroniser for two cycles and
+                                        answers a request still high with an error acknowledge,
+                                        performing nothing; the slave sees the core out of reset on the
+                                        third ``pclk`` edge after ``rst_n`` rises and serves the next
+                                        transfer normally
+``presetn`` low alone                   the slave returns to idle and drops its request; a transfer that
+                                        the core has already taken completes inside the core (a commit
+                                        then takes effect) but is never acknowledged; one not yet taken
+                                        is lost; the next transfer is served normally
+``presetn`` released                    the slave leaves reset on the second ``pclk`` edge; a transfer
+                                        already in its access phase is then served
+both resets                             both sides restart from idle
+stray acknowledge                       an acknowledge whose tag does not match the current transfer is
+                                        ignored
+======================================  ================================================================
+
+Sync strobe
+-----------
+
+``dac_sync`` is sampled on every ``clk`` edge. If it is high at edge ``t``, the
+word sampled on ``in_data`` at edge ``t + 3`` is the first of a fresh stream,
+and its output appears after edge ``t + 13``. The strobe needs no
+``in_valid``.

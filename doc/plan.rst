@@ -1,0 +1,348 @@
+Goldeneye-DPD specification
+===========================
+
+Goldeneye-DPD is the flux-line predistortion filter for one channel of the
+qubit control chip. Each clock it takes one 32-bit word of two 16-bit samples,
+passes it through two exponential-correction stages, a short dense FIR and four
+reflection taps, and hands one word of two corrected samples to the DAC
+interface exactly 10 clock cycles later. The block is one flat level, ``dpd``,
+on IHP SG13G2, closed at 115 MHz at the slow corner (1.08 V, 125 C). It holds
+about 34,000 standard cells and four ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+two-port SRAMs.
+
+This document is the specification. The register map, port timing and the
+outcome of colliding requests are in *Goldeneye-DPD interface*. The reference
+model (``model/dpd_model.py``) computes exactly what this document states.
+
+Samples and words
+-----------------
+
+A word carries two samples. The earlier sample ``x_e`` is in bits 15:0 and the
+later sample ``x_o`` in bits 31:16, both 16-bit two's complement. Sample
+``x[2k]`` is ``x_e`` of word ``k`` and ``x[2k+1]`` is its ``x_o``.
+
+The pipeline advances on every clock and never stalls. A word taken while
+``in_valid`` is low enters as two zero samples, so correction tails keep
+decaying after a pulse ends. ``dac_valid`` is ``in_valid`` delayed by the
+latency, and ``dac_data`` carries the filter output on every clock.
+
+Number formats
+--------------
+
+Every coefficient is an integer code; its value is the code times its LSB.
+
+=================  =====  ========  =========  =====================  =========
+term               bits   signed    LSB        range of values        reset
+=================  =====  ========  =========  =====================  =========
+``d`` decay        12     no        2^-12      0 to 4095/4096         0
+``d2`` decay^2     12     no        2^-12      0 to 4095/4096         0
+``w0`` weight      12     no        2^-12      0 to 4095/4096         0
+``w1`` weight      12     no        2^-12      0 to 4095/4096         0
+``A`` gain         12     yes       2^-11      -1 to 2047/2048        0
+``h_i`` FIR tap    12     yes       2^-10      -2 to 2047/1024        ``h_0`` 1024, others 0
+``r_k`` echo gain  10     yes       2^-11      -0.25 to 511/2048      0
+``D_k`` delay      10     no        1 sample   8 to 1000              8
+=================  =====  ========  =========  =====================  =========
+
+Internal quantities, as integers in their own LSB:
+
+====================  =====  ==========  ====================================
+quantity              bits   LSB         note
+====================  =====  ==========  ====================================
+state ``S``           24     2^-8        signed, 16 integer and 8 fraction bits
+even state ``S_e``    25     2^-8        signed, never saturates
+input term ``U``      25     2^-8        signed
+stage output          16     1           rounded half up, saturated
+cascade output ``c``  16     1           output of the second stage
+output accumulator    24     2^-4        signed, never overflows
+====================  =====  ==========  ====================================
+
+In the formulas below ``>>>`` is an arithmetic right shift, which is the floor
+of the division. ``sat16`` and ``sat24`` clamp to the signed range of that width.
+All products are exact before the shift.
+
+Exponential-correction stage
+----------------------------
+
+Each stage adds a scaled low-pass copy of its input to the input,
+``y = x + A*s``, where the state follows the unity-gain low-pass
+``s[n] = d*s[n-1] + (1-d)*x[n]``. The gain is applied after the loop, so a long,
+small correction is set as easily as a short one. The stage is evaluated two
+samples at a time, and this two-sample recursion is the definition of the
+function:
+
+.. code-block:: text
+
+   U      = ((w1 * x_e) >>> 4) + ((w0 * x_o) >>> 4)
+   S_e    = ((d  * S)   >>> 12) + ((w0 * x_e) >>> 4)
+   S_next = sat24(((d2 * S) >>> 12) + U)
+   y_e    = sat16((256*x_e + ((A * S_e)    >>> 11) + 128) >>> 8)
+   y_o    = sat16((256*x_o + ((A * S_next) >>> 11) + 128) >>> 8)
+
+``S`` is the single state register, which holds the state after the later
+sample of the previous word. ``S_next`` is written to it. The loop is therefore
+one 12-by-24 multiply merged with the add of ``U`` and a saturation, closed in
+one clock.
+
+Coefficient recipe
+~~~~~~~~~~~~~~~~~~
+
+Software derives the five terms of a stage from the decay ``d`` (a code from 1
+to 4095) and the gain ``A``:
+
+.. code-block:: text
+
+   d2 = round(d*d / 4096)        (round half up)
+   w0 = 4096 - d
+   w1 = 4096 - d2 - w0
+
+With this recipe ``w0 + w1 = 4096 - d2``, so the state's DC gain is exactly one
+and a settled step of height ``X`` gives a settled output of ``(1 + A) X``
+within the rounding of the last step. The recipe cannot express ``d = 0``
+(which needs ``w0 = 4096``); a stage is switched off by ``A = 0``. The time
+constant is ``-T/ln(d/4096)`` with ``T`` = 4.348 ns, one sample at 230 MS/s;
+``d`` = 3922, 4061, 4078 and 4087 give about 0.1, 0.5, 1 and 2 us.
+
+Because ``d2`` is rounded, the two-sample stage is not bit-identical to the
+one-sample filter ``s[n] = d*s[n-1] + (1-d)*x[n]``. The model shows the step
+responses of the two forms to differ by at most the figure given in
+*Tolerance of the two-sample form* below.
+
+Tolerance of the two-sample form
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TOLERANCE-PLACEHOLDER
+
+Floor residue
+~~~~~~~~~~~~~
+
+Because the loop product floors, a negative state with zero input stops
+decaying once ``(d2*S) >>> 12 = S``, which holds for
+``-4096/(4096-d2) < S < 0``. The state then keeps this residue until the next
+sync strobe or reset, and the output carries it scaled by ``A``. With
+``B = |A| * 2^-8 * 4096/(4096-d2)`` sample LSBs, the idle output of a stage
+after any input that has returned to zero satisfies ``|y| <= B + 0.5``, and is
+exactly 0 where ``B < 0.49``. ``B`` stays below 0.49 at full gain for every
+``d`` up to 4078 (about 1 us); at ``d`` = 4092 it is up to 1.8 LSB and at 4095
+up to 8 LSB. A positive residue is not possible, since a positive state always
+decays to zero.
+
+Dense FIR
+---------
+
+The FIR runs on the cascade output ``c`` with ``FIR_TAPS`` taps (a parameter,
+1 to 4, 2 by default). Taps ``h_i`` with ``i >= FIR_TAPS`` do not exist.
+
+.. code-block:: text
+
+   f[n] = sum over i < FIR_TAPS of ((h_i * c[n-i]) >>> 6)
+
+``f`` is in the output accumulator's LSB (2^-4). A sample ``c[n-i]`` from
+before the last clear (see *Sync strobe*) counts as zero. The FIR keeps the
+last three cascade samples, so neither throughput nor latency depends on
+``FIR_TAPS``.
+
+Reflection taps
+---------------
+
+Four taps add delayed, scaled copies of the cascade output:
+
+.. code-block:: text
+
+   e[n] = sum over k < 4 of ((r_k * c[n - D_k]) >>> 7)
+
+A delayed sample ``c[n - D_k]`` counts as zero when it was produced before the
+last clear. The block output is
+
+.. code-block:: text
+
+   out[n] = sat16((f[n] + e[n] + 8) >>> 4)
+
+With the reset values (``h_0 = 1.0``, every other term zero) the block passes
+its input unchanged.
+
+History memories
+~~~~~~~~~~~~~~~~
+
+Each SRAM holds an identical copy of the last 512 cascade words (1,024 samples)
+and serves one reflection tap. Port A writes one word per clock at the write
+pointer; port B of SRAM ``k`` reads the word that tap ``k`` needs.
+
+For output word ``k`` and a delay ``D = 2m`` (even), both samples come from
+cascade word ``k - m``. For an odd delay ``D = 2m + 1``, the later sample comes
+from the lower half of word ``k - m`` and the earlier sample from the upper
+half of word ``k - m - 1``, which is the previous read and is kept in a
+register.
+
+The history is timed by one rule. Cascade word ``j`` is written at edge
+``j + 8`` and the read for output word ``k`` happens at edge ``k + 5`` (edge
+numbers as in *Pipeline and latency*). At the smallest delay (``D = 8``,
+``m = 4``) the word is therefore written one clock before it is read, and port A
+and port B never address the same word on the same edge. At ``D = 1000`` the
+reader is 501 words behind the writer, within the 512 words held.
+
+A fill counter, cleared with the history, masks every delayed sample whose word
+precedes the last clear, so stale or uninitialised SRAM data never reaches the
+output.
+
+Odd delays across a commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a commit gives tap ``k`` an odd delay that differs from its previous
+delay, the kept previous read still holds a word fetched for the old delay. For
+the first output word under the new coefficient set, the earlier sample of that
+tap therefore contributes zero. Every later word, and a commit that leaves an
+odd delay unchanged, uses the kept word as above.
+
+Pipeline and latency
+--------------------
+
+Edge 0 is the clock edge that samples ``in_data`` into the input register. The
+output register at the east edge is loaded at edge 10, so the latency is
+exactly **10 clock cycles** for every coefficient setting and every
+``FIR_TAPS``: a word sampled at edge ``t`` appears on ``dac_data`` (with
+``dac_valid`` high if it was valid) right after edge ``t + 10``.
+
+=====  =========================================  ====================================
+edge   main path                                  read path for the same output word
+=====  =========================================  ====================================
+0      input register (west edge)
+1      stage 1: products, ``U``
+2      stage 1: state update, ``S_e``
+3      stage 1: gain, round, saturate
+4      stage 2: products, ``U``                   read address register
+5      stage 2: state update, ``S_e``             SRAM read (port B)
+6      stage 2 output, cascade output ``c``       read data capture
+7      FIR products, history write register       odd-delay alignment
+8      FIR sum, SRAM write (port A)               tap products
+9      sum of FIR and taps
+10     round, saturate, output register (east)
+=====  =========================================  ====================================
+
+The loop of each stage closes between edges 1 and 2 (stage 1) and 4 and 5
+(stage 2); nothing else shares its cycle.
+
+Sync strobe
+-----------
+
+``dac_sync`` clears the filter's state and history. It is sampled at the east
+edge and carried west in two register stages. If ``dac_sync`` is high at edge
+``t``, the word sampled at the input at edge ``t + 3`` carries a clear tag. Each
+unit with state clears when the tagged word reaches it: both stage states, the
+FIR's kept samples, the history write pointer and the fill counter. The stream
+from the tagged word on is filtered exactly as after a reset, with the
+coefficients that are in force, while words already in flight finish with the
+old state. A strobe held high for several cycles tags several consecutive words.
+
+Coefficients and commit
+-----------------------
+
+Software writes every coefficient over APB into a shadow register, then writes
+the commit register. The commit tags the next word to enter the input register.
+Each unit loads its working coefficients from the shadows when the tagged word
+reaches the point where they are used, so every word is processed with exactly
+one complete coefficient set. The acknowledge of the commit write waits until
+the last unit has loaded, which is 10 to 12 clocks after the core takes the
+write. APB transfers are therefore stalled, never refused, while a commit is in
+flight. Shadow registers read back what was written; working registers cannot
+be read.
+
+A commit and a clear tag may fall on the same word; that word then sees the new
+coefficients and a cleared state.
+
+Reset
+-----
+
+``rst_n`` (clock ``clk``) and ``presetn`` (clock ``pclk``) are active low,
+asserted asynchronously and released through two-flop reset synchronisers, so
+each domain leaves reset on the second rising edge of its clock after the pin
+rises. ``test_mode`` bypasses the synchronisers.
+
+Every register in the ``clk`` domain is reset: the filter is the identity, its
+state and history are cleared, ``dac_valid`` and ``dac_data`` are zero, and
+``in_valid`` is ignored. The first word taken after ``rst_n`` rises is the one
+at the third rising edge of ``clk``, and that word is processed as the first
+word after a clear. The APB slave's registers are reset by ``presetn``, except
+the hold register, which needs none.
+
+The outcome of a reset of either domain alone, in the middle of an APB
+transfer, is given in *Goldeneye-DPD interface*, section *Resets and the APB
+handshake*.
+
+APB and the clock-domain crossing
+---------------------------------
+
+The APB slave runs on ``pclk`` and holds one transfer at a time. In the first
+cycle of the access phase it captures address, write data, direction and a
+one-bit transfer tag into a hold register, raises a request and keeps
+``pready`` low. The tag toggles with every request. The request crosses into
+``clk`` through a two-flop synchroniser (a four-phase level handshake). The core
+performs the access into its shadow or control registers, puts the read data,
+the error flag and the tag it took into a held response register, and raises an
+acknowledge that crosses back the same way. The hold and response registers are
+the qualified data of the two crossings: each is written only while its
+request or acknowledge is low and read only while it is high.
+
+The slave completes the transfer (``pready`` high for one cycle) on an
+acknowledge whose tag matches its own; an acknowledge with another tag is
+ignored. It then drops the request and raises no new one until the
+acknowledge has fallen. The core drops its acknowledge once it sees the
+request low.
+
+Two rules keep the handshake whole across a reset of either side.
+
+* While the core serves a request, it records whether its synchronised request
+  has gone low. If so, it finishes the access but does not acknowledge it, so a
+  late acknowledge can never complete the next transfer.
+* After its own reset, the core waits two cycles for its request synchroniser to
+  flush. A request that is then still high is answered with an error
+  acknowledge and nothing is performed, so every four-phase cycle completes.
+
+The slave sees ``rst_n`` through a three-flop reset synchroniser on ``pclk``,
+asserted at once and released on the third ``pclk`` edge. While it is asserted,
+the slave ends any transfer in progress, or any that starts, with ``pslverr``
+and drops its request. The third edge comes after the core's flush at every
+phase of the two clocks, so a transfer that starts once the slave sees the core
+out of reset is served normally.
+
+Clocks and modes
+----------------
+
+=========  ========  ==========================  ============================
+clock      port      period                      domain
+=========  ========  ==========================  ============================
+``clk``    ``clk``   8.695 ns (115 MHz)          data path, SRAMs, coefficients
+``pclk``   ``pclk``  20 ns (50 MHz)              APB slave, asynchronous to ``clk``
+shift      both      40 ns (25 MHz)              both, in mode ``shift``
+=========  ========  ==========================  ============================
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1). Setup uncertainty is 0.26 ns and hold
+uncertainty 0.05 ns in every mode, with 5% on-chip-variation derates.
+Crossings between ``clk`` and ``pclk`` are bounded by a maximum delay that
+ignores clock latency, with no hold check, and never by clock groups.
+
+Every flip-flop is a scan flip-flop. There are eight chains, seven on ``clk``
+and one on ``pclk``, so no chain mixes clocks and no lockup latch is needed.
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``dpd_clock_gate``
+wrapper, with the scan enable on their test input; they gate the shadow,
+working and APB registers. No chain ends on the first stage of a synchroniser.
+
+Units
+-----
+
+=================  ============================================================
+unit               contents
+=================  ============================================================
+``dpd_iir_stage``  input term, even state, loop, gain and stage outputs (two)
+``dpd_fir``        ``FIR_TAPS`` taps on two samples per clock, kept samples
+``dpd_history``    write pointer, fill counter, four SRAMs, read addresses,
+                   capture and odd-delay alignment
+``dpd_reflect``    four tap products with their masks
+``dpd_output``     final sum, round, saturate, output register, ``dac_valid``
+``dpd_sync_ctrl``  ``dac_sync`` capture, transport and clear tag
+``dpd_apb``        APB slave and its half of the handshake (``pclk``)
+``dpd_regs``       core half of the handshake, shadow registers, commit
+wrappers           ``dpd_sram``, ``dpd_clock_gate``, ``dpd_sync_cell``,
+                   ``dpd_reset_sync``
+=================  ============================================================
