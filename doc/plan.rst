@@ -97,8 +97,10 @@ to 4095) and the gain ``A``:
    w1 = 4096 - d2 - w0
 
 With this recipe ``w0 + w1 = 4096 - d2``, so the state's DC gain is exactly one
-and a settled step of height ``X`` gives a settled output of ``(1 + A) X``
-within the rounding of the last step. The recipe cannot express ``d = 0``
+and a settled step of height ``X`` gives a settled output of ``(1 + A) X``.
+The floors of the loop and input products can leave a positive step up to
+``3B + 0.5`` LSB low, with ``B`` as in *Floor residue*; at ``d`` = 4061
+(about 0.5 us) and full gain that is about 1 LSB. The recipe cannot express ``d = 0``
 (which needs ``w0 = 4096``); a stage is switched off by ``A = 0``. The time
 constant is ``-T/ln(d/4096)`` with ``T`` = 4.348 ns, one sample at 230 MS/s;
 ``d`` = 3922, 4061, 4078 and 4087 give about 0.1, 0.5, 1 and 2 us.
@@ -111,7 +113,18 @@ responses of the two forms to differ by at most the figure given in
 Tolerance of the two-sample form
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-TOLERANCE-PLACEHOLDER
+For a step of height ``X`` that saturates neither the state nor the output,
+the output of a stage whose terms follow the recipe differs from that of the
+one-sample filter with the same ``d`` and ``A``, computed without
+quantisation, by at most 0.25% of the correction ``|A X|`` plus ``3B + 1``
+LSB, where ``B`` is the figure defined in *Floor residue*. The relative part
+comes from rounding ``d2``, which moves the pole of the two-sample loop by up
+to half an LSB and gives at most 0.21% of the correction (at ``d`` = 4051,
+about 0.4 us). The absolute part comes from the loop product and the two input
+products, each of which floors away less than one state LSB per word, and from
+the output rounding. At the four time constants of 0.1 to 2 us, with a step of
+16384 and full gain, the largest difference is 26 LSB (0.16% of the
+correction), at ``d`` = 4061.
 
 Floor residue
 ~~~~~~~~~~~~~
@@ -120,12 +133,14 @@ Because the loop product floors, a negative state with zero input stops
 decaying once ``(d2*S) >>> 12 = S``, which holds for
 ``-4096/(4096-d2) < S < 0``. The state then keeps this residue until the next
 sync strobe or reset, and the output carries it scaled by ``A``. With
-``B = |A| * 2^-8 * 4096/(4096-d2)`` sample LSBs, the idle output of a stage
-after any input that has returned to zero satisfies ``|y| <= B + 0.5``, and is
-exactly 0 where ``B < 0.49``. ``B`` stays below 0.49 at full gain for every
-``d`` up to 4078 (about 1 us); at ``d`` = 4092 it is up to 1.8 LSB and at 4095
-up to 8 LSB. A positive residue is not possible, since a positive state always
-decays to zero.
+``B = |A| * 2^-8 * 4096/(4096-d2)`` sample LSBs, the idle output of a stage,
+once its state has stopped changing after the input returned to zero,
+satisfies ``|y| <= B + 0.5``, and is exactly 0 where ``B < 0.49``. ``B`` stays
+below 0.49 at full gain for every ``d`` up to 4078 (about 1 us); at ``d`` =
+4092 it is up to 2 LSB and at 4095 up to 8 LSB. Near the end of a long tail the
+state falls by one state LSB per word, so at ``d`` = 4095 a full-scale state
+takes about 16,000 idle words to settle. A positive residue is not possible,
+since a positive state always decays to zero.
 
 Dense FIR
 ---------
@@ -179,7 +194,8 @@ The history is timed by one rule. Cascade word ``j`` is written at edge
 numbers as in *Pipeline and latency*). At the smallest delay (``D = 8``,
 ``m = 4``) the word is therefore written one clock before it is read, and port A
 and port B never address the same word on the same edge. At ``D = 1000`` the
-reader is 501 words behind the writer, within the 512 words held.
+read fetches word ``k - 500`` while word ``k - 3`` is being written, so the
+reader is 497 words behind the writer, within the 512 words held.
 
 A fill counter, cleared with the history, masks every delayed sample whose word
 precedes the last clear, so stale or uninitialised SRAM data never reaches the
@@ -189,7 +205,8 @@ Odd delays across a commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a commit gives tap ``k`` an odd delay that differs from its previous
-delay, the kept previous read still holds a word fetched for the old delay. For
+delay, the kept previous read still holds a word fetched for the old delay
+(even where, as from 8 to 9, it happens to be the right word). For
 the first output word under the new coefficient set, the earlier sample of that
 tap therefore contributes zero. Every later word, and a commit that leaves an
 odd delay unchanged, uses the kept word as above.
