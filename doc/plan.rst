@@ -199,7 +199,8 @@ reader is 497 words behind the writer, within the 512 words held.
 
 A fill counter, cleared with the history, masks every delayed sample whose word
 precedes the last clear, so stale or uninitialised SRAM data never reaches the
-output.
+output. A read for such a word is skipped rather than performed, which also
+keeps the two ports apart right after a clear, when the write pointer restarts.
 
 Odd delays across a commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Model run R2, two-sample stage against the one-sample filter
 ============================================================
 
-Command ``python3 model/studies.py --mutants`` at commit uncommitted.
+Command ``python3 model/studies.py --mutants`` at commit ec58540.
 
 A stage with recipe coefficients is compared with the one-sample filter s[n] = d s[n-1] + (1-d) x[n]
 in floating point with the same d, and y = x + A s unrounded, over 12 loop time constants of a step.

@@ -1,7 +1,7 @@
 Model run R3, floor residue after a negative pulse
 ==================================================
 
-Command ``python3 model/studies.py --mutants`` at commit uncommitted.
+Command ``python3 model/studies.py --mutants`` at commit ec58540.
 
 Stage 1 (recipe coefficients) takes a pulse (amplitude x words) and then 20,000 idle words, with
 stage 2 and the FIR at their reset values. The run records when the state stops changing, the frozen
