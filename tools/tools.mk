@@ -1,0 +1,55 @@
+# Tool rules for dpd
+
+# Tools
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Neutral names for the rest of the build
+PNR ?= $(LAYPNR)
+SIM ?= $(POPPY)
+
+# Sources, from design.json
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+RTL_INCLUDES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
+FIR_TAPS ?= 4
+
+# Kit views
+KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW ?= $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/dpd.synth.v
+
+# Equivalence: NETLIST is any netlist of this synthesis run, placed or routed
+EQ_DIR ?= build/eq
+NETLIST ?= $(SYNTH_NETLIST)
+EQ_HINTS ?= $(SYNTH_DIR)/hints
+
+.PHONY: synth eqcheck
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard $(DESIGN_JSON)) $(RTL_FILES)
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) names no RTL files"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FIR_TAPS) $(SYNTH_SDC) $(RTL_INCLUDES) $(RTL_FILES) > $(SYNTH_DIR)/dpd.synth.log 2>&1; \
+	status=$$?; grep -E '^synth:|ERROR|SDC-002|FLOW-04[0-2]' $(SYNTH_DIR)/dpd.synth.log; exit $$status
+
+eqcheck: $(NETLIST)
+	@test -d $(EQ_HINTS) || { echo "eqcheck: no hints in $(EQ_HINTS); run make synth first"; exit 1; }
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top dpd --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) -G FIR_TAPS=$(FIR_TAPS) \
+	    $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
+	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	python3 tools/drop_outputs.py $(NETLIST) $(EQ_DIR)/in/net.v --top dpd --port scan_out
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; grep -E 'Verdict|ERROR|error' eqcheck.out; echo "eqcheck: $(NETLIST) exit $$status"; exit $$status
