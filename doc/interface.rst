@@ -66,7 +66,7 @@ address                     name      access  field               reset
 ==========================  ========  ======  ==================  ==========================
 
 The first address of a pair belongs to stage 1 and the second to stage 2.
-``CONFIG`` reads 0x00000A02 with ``FIR_TAPS`` = 2.
+``CONFIG`` reads 0x00000A04 with the built ``FIR_TAPS`` = 4.
 
 A write to ``DELAY`` stores the value clamped to 8 to 1000, and reads back the
 stored value. Every coefficient register is a shadow: it takes effect only at

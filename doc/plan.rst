@@ -146,7 +146,10 @@ Dense FIR
 ---------
 
 The FIR runs on the cascade output ``c`` with ``FIR_TAPS`` taps (a parameter,
-1 to 4, 2 by default). Taps ``h_i`` with ``i >= FIR_TAPS`` do not exist.
+1 to 4). Taps ``h_i`` with ``i >= FIR_TAPS`` do not exist. The block is built
+with 4 taps, the count that brings it nearest its planned size of 34,000 cells
+(31,528 cells at the first synthesis, against 27,830 with the 2 taps first
+planned).
 
 .. code-block:: text
 
