@@ -17,7 +17,7 @@ PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
 PICTURE = doc/dpd_placed.png
 
 .PHONY: floorplan place timing check-floorplan picture ci-flow FORCE
-.PHONY: cts route gds views final picture-routed signoff clock-reports
+.PHONY: cts route gds views final picture-routed signoff clock-reports routed-clock-reports
 
 # Run a stage only when the content of its inputs has changed
 # A stage's prerequisites are hashed, and the hash is kept beside its output.
@@ -112,6 +112,7 @@ $(FLOW_DIR)/8_repair_timing.odb: flow/repair_timing.tcl $(FLOW_DIR)/7_clock_tree
 # Routing, with eight threads in detailed routing
 route: $(FLOW_DIR)/11_fill.odb
 
+$(FLOW_DIR)/9_global_route.odb: THREADS = 8
 $(FLOW_DIR)/9_global_route.odb: flow/global_route.tcl $(FLOW_DIR)/8_repair_timing.odb $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call run-stage,9_global_route,flow/global_route.tcl)
 
@@ -121,6 +122,77 @@ $(FLOW_DIR)/10_detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/9_global_rout
 
 $(FLOW_DIR)/11_fill.odb: flow/fill.tcl $(FLOW_DIR)/10_detail_route.odb $(FLOW_COMMON) FORCE
 	$(call run-stage,11_fill,flow/fill.tcl)
+
+# Scripted ECO on the routed database, then the final files
+$(FLOW_DIR)/12_eco.odb: flow/eco.tcl $(FLOW_DIR)/11_fill.odb $(FLOW_SDC) $(FLOW_COMMON) FORCE
+	$(call run-stage,12_eco,flow/eco.tcl)
+
+$(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/12_eco.odb $(FLOW_COMMON) FORCE
+	$(call run-stage,final,flow/final.tcl)
+
+# Timing, clocks and SRAM hold of the routed design, each mode and corner in a session of its own
+FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/final_$(mode)_$(corner).rpt))
+
+final: $(FINAL_REPORTS) routed-clock-reports
+	@cat $(FINAL_REPORTS) | grep -E '^(func|shift) '
+
+$(FLOW_DIR)/reports/final_func_%.rpt: flow/final_timing.tcl $(FLOW_DIR)/final.odb constraints/func.sdc
+	$(call run-report,final_func_$*,flow/final_timing.tcl,TIMING_MODE=func TIMING_CORNER=$*)
+
+$(FLOW_DIR)/reports/final_shift_%.rpt: flow/final_timing.tcl $(FLOW_DIR)/final.odb constraints/shift.sdc
+	$(call run-report,final_shift_$*,flow/final_timing.tcl,TIMING_MODE=shift TIMING_CORNER=$*)
+
+routed-clock-reports: $(FLOW_DIR)/final.odb
+	$(call clock-report,final,slow,REPORT_SPEF=$(FLOW_DIR)/final.spef)
+	$(call clock-report,final,fast,REPORT_SPEF=$(FLOW_DIR)/final.spef)
+	$(call sram-report,final,func,slow,REPORT_SPEF=$(FLOW_DIR)/final.spef)
+	$(call sram-report,final,func,fast,REPORT_SPEF=$(FLOW_DIR)/final.spef)
+	$(call sram-report,final,shift,slow,REPORT_SPEF=$(FLOW_DIR)/final.spef)
+	$(call sram-report,final,shift,fast,REPORT_SPEF=$(FLOW_DIR)/final.spef)
+	@grep -h -E "^  (registers|SRAM lead)" $(FLOW_DIR)/reports/clocks_final_*.rpt
+
+# GDS from the final DEF and the kit's cell layouts
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELL ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+PYTHON_EXE ?= python3
+FINAL_GDS = $(FLOW_DIR)/final.gds
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): flow/gds_merge.py $(FLOW_DIR)/final.odb
+	@echo "gds: running flow/gds_merge.py"
+	@$(PYTHON_EXE) flow/gds_merge.py --def $(FLOW_DIR)/final.def --top dpd --out $@ \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(SRAM_DIR)/lef/$(SRAM_CELL).lef --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	    --gds $(SRAM_DIR)/gds/$(SRAM_CELL).gds --map $(PLATFORM_DIR)/sg13g2.map > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/gds.log; rm -f $@; echo "gds: failed"; exit 1; }
+	@tail -n 1 $(FLOW_DIR)/logs/gds.log
+
+# Hand-off views: GDS, abstract, Liberty at slow and fast, netlist, parasitics and constraints
+VIEW_DIR = $(FLOW_DIR)/views
+
+views: $(VIEW_DIR)/dpd_slow.lib $(VIEW_DIR)/dpd_fast.lib $(FINAL_GDS) $(FINAL_REPORTS)
+	cp $(FINAL_GDS) $(VIEW_DIR)/dpd.gds
+	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/dpd.v
+	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/dpd.spef
+	cp $(FLOW_DIR)/final_func.sdc $(VIEW_DIR)/dpd_func.sdc
+	cp $(FLOW_DIR)/final_shift.sdc $(VIEW_DIR)/dpd_shift.sdc
+	@ls -l $(VIEW_DIR)
+
+$(VIEW_DIR)/dpd_%.lib: flow/views.tcl $(FLOW_DIR)/final.odb $(FLOW_SDC)
+	$(call run-report,views_$*,flow/views.tcl,VIEW_CORNER=$*)
+
+# Draw the routed layout
+picture-routed: $(FLOW_DIR)/final.odb
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/dpd_routed.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/picture_routed.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
+	MAGICK_THREAD_LIMIT=$(THREADS) magick $(FLOW_DIR)/dpd_routed.png -colors 32 PNG8:doc/dpd_routed.png
+	@ls -l doc/dpd_routed.png
+
+# Rebuild from synthesis to GDS and sign off, then run the own reports
+signoff: synth views final clock-reports
+	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS)
 
 clock-reports: $(FLOW_DIR)/7_clock_tree.odb
 	$(call clock-report,7_clock_tree,slow)
@@ -133,3 +205,28 @@ clock-reports: $(FLOW_DIR)/7_clock_tree.odb
 	@grep -h "SRAM input pins timed" $(FLOW_DIR)/reports/sram_hold_7_clock_tree_*.rpt
 
 FORCE:
+
+# Continuous integration
+# The function checks, the flow through legal placement with its checks, the
+# equivalence of the placed netlist with the RTL, and the early sign-off of
+# the placed design. Each sign-off run has its own folder.
+SIGNOFF ?= signoff
+CI_DIR ?= build/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-cases ci-function ci-eqcheck ci-early
+
+ci: ci-cases ci-function ci-flow ci-eqcheck ci-early
+	@echo "ci: every step passed"
+
+ci-cases:
+	python3 model/gen_cases.py --check
+
+ci-function:
+	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+ci-eqcheck: $(FLOW_DIR)/6_detail_place.odb
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/6_detail_place.v EQ_DIR=$(CI_DIR)/eq
+
+ci-early: $(FLOW_DIR)/6_detail_place.odb
+	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early

@@ -68,8 +68,8 @@ address                     name      access  field               reset
 The first address of a pair belongs to stage 1 and the second to stage 2.
 ``CONFIG`` reads 0x00000A04 with the built ``FIR_TAPS`` = 4.
 
-A write to ``DELAY`` stores the value clamped to 8 to 1000, and reads back the
-stored value. Every coefficient register is a shadow: it takes effect only at
+A write to ``DELAY`` takes bits 9:0 of the write data, clamps them to 8 to
+1000 and stores the result, which reads back (writing 0x400 stores 8). Every coefficient register is a shadow: it takes effect only at
 the next commit.
 
 Errors
@@ -78,7 +78,7 @@ Errors
 A transfer ends with ``pslverr`` high, and changes nothing, when:
 
 * its address is not in the map (including ``TAP`` registers with
-  ``i >= FIR_TAPS`` and addresses above 0x33C),
+  ``i >= FIR_TAPS`` and addresses above 0x31C),
 * ``paddr[1:0]`` is not zero,
 * it writes a read-only register (``ID``, ``CONFIG``),
 * the ``clk`` domain is in reset, as seen by the slave (see below).
@@ -137,14 +137,21 @@ event                                   outcome
 ``rst_n`` released                      the core flushes its request synchroniser for two cycles and
                                         answers a request still high with an error acknowledge,
                                         performing nothing; the slave sees the core out of reset on the
-                                        third ``pclk`` edge after ``rst_n`` rises and serves the next
-                                        transfer normally
+                                        third ``pclk`` edge after ``rst_n`` rises; a transfer whose
+                                        access phase starts before that edge ends with ``pslverr``, and
+                                        the next one is served normally
+``rst_n`` low in phase 4                the slave has already completed the transfer with ``pready``;
+                                        the reset then returns the written register to its reset value
 ``presetn`` low alone                   the slave returns to idle and drops its request; a transfer that
                                         the core has already taken completes inside the core (a commit
                                         then takes effect) but is never acknowledged; one not yet taken
-                                        is lost; the next transfer is served normally
+                                        is lost; whether the core took it depends on the phase of the
+                                        two clocks, so a write in phase 1 may be lost or performed; the
+                                        next transfer is served normally
 ``presetn`` released                    the slave leaves reset on the second ``pclk`` edge; a transfer
-                                        already in its access phase is then served
+                                        already in its access phase is then served, so a transfer that
+                                        the master holds through the reset is performed again (a commit
+                                        loads the same set twice) and acknowledged once
 both resets                             both sides restart from idle
 stray acknowledge                       an acknowledge whose tag does not match the current transfer is
                                         ignored

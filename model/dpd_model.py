@@ -76,9 +76,9 @@ class Registers:
         """Store a write as the slave does; return False where it answers with an error."""
         if address not in self.codes:
             return False
-        if DELAY_ADDRESS <= address < DELAY_ADDRESS + 32:
+        if address in [DELAY_ADDRESS + 8 * k for k in range(4)]:
             self.codes[address] = max(DELAY_MIN, min(DELAY_MAX, data & 0x3FF))
-        elif ECHO_ADDRESS <= address < ECHO_ADDRESS + 32:
+        elif address in [ECHO_ADDRESS + 8 * k for k in range(4)]:
             self.codes[address] = data & 0x3FF
         else:
             self.codes[address] = data & 0xFFF

@@ -39,3 +39,40 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers in shift mode"
+
+# Deliberate bench faults, planted at the ports of dut
+[[fault]]
+patch = "tests/faults/latency_plus_one.patch"
+fails = "bench:run/test=stream,case=identity"
+
+[[fault]]
+patch = "tests/faults/output_bit_flip.patch"
+fails = "bench:run/test=stream,case=identity"
+
+[[fault]]
+patch = "tests/faults/valid_dropped.patch"
+fails = "bench:run/test=workload,case=workload"
+
+[[fault]]
+patch = "tests/faults/sync_ignored.patch"
+fails = "bench:run/test=stream,case=extreme"
+
+[[fault]]
+patch = "tests/faults/first_word_lost.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/presetn_stops_data.patch"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+patch = "tests/faults/error_lost.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/hang_after_core_reset.patch"
+fails = "bench:run/test=r5"
+
+[[fault]]
+patch = "tests/faults/late_acknowledge.patch"
+fails = "bench:run/test=r6"
