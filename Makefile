@@ -1,6 +1,7 @@
 # Goldeneye-DPD build
 
 include tools/tools.mk
+include tools/sim.mk
 
 THREADS ?= 4
 OPENROAD ?= openroad
@@ -109,14 +110,24 @@ $(FLOW_DIR)/7_clock_tree.odb: flow/clock_tree.tcl $(FLOW_DIR)/6_detail_place.odb
 $(FLOW_DIR)/8_repair_timing.odb: flow/repair_timing.tcl $(FLOW_DIR)/7_clock_tree.odb $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call run-stage,8_repair_timing,flow/repair_timing.tcl)
 
-# Routing, with eight threads in detailed routing
+clock-reports: $(FLOW_DIR)/7_clock_tree.odb
+	$(call clock-report,7_clock_tree,slow)
+	$(call clock-report,7_clock_tree,fast)
+	$(call sram-report,7_clock_tree,func,slow)
+	$(call sram-report,7_clock_tree,func,fast)
+	$(call sram-report,7_clock_tree,shift,slow)
+	$(call sram-report,7_clock_tree,shift,fast)
+	@grep -h -E "^  (registers|SRAM)" $(FLOW_DIR)/reports/clocks_7_clock_tree_*.rpt
+	@grep -h "SRAM input pins timed" $(FLOW_DIR)/reports/sram_hold_7_clock_tree_*.rpt
+
+# Routing, with eight threads in both routing stages
 route: $(FLOW_DIR)/11_fill.odb
 
-$(FLOW_DIR)/9_global_route.odb: THREADS = 8
+$(FLOW_DIR)/9_global_route.odb: private THREADS = 8
 $(FLOW_DIR)/9_global_route.odb: flow/global_route.tcl $(FLOW_DIR)/8_repair_timing.odb $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call run-stage,9_global_route,flow/global_route.tcl)
 
-$(FLOW_DIR)/10_detail_route.odb: THREADS = 8
+$(FLOW_DIR)/10_detail_route.odb: private THREADS = 8
 $(FLOW_DIR)/10_detail_route.odb: flow/detail_route.tcl $(FLOW_DIR)/9_global_route.odb $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call run-stage,10_detail_route,flow/detail_route.tcl)
 
@@ -194,16 +205,6 @@ picture-routed: $(FLOW_DIR)/final.odb
 signoff: synth views final clock-reports
 	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS)
 
-clock-reports: $(FLOW_DIR)/7_clock_tree.odb
-	$(call clock-report,7_clock_tree,slow)
-	$(call clock-report,7_clock_tree,fast)
-	$(call sram-report,7_clock_tree,func,slow)
-	$(call sram-report,7_clock_tree,func,fast)
-	$(call sram-report,7_clock_tree,shift,slow)
-	$(call sram-report,7_clock_tree,shift,fast)
-	@grep -h -E "^  (registers|SRAM)" $(FLOW_DIR)/reports/clocks_7_clock_tree_*.rpt
-	@grep -h "SRAM input pins timed" $(FLOW_DIR)/reports/sram_hold_7_clock_tree_*.rpt
-
 FORCE:
 
 # Continuous integration
@@ -216,7 +217,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-cases ci-function ci-eqcheck ci-early
 
-ci: ci-cases ci-function ci-flow ci-eqcheck ci-early
+ci: ci-cases ci-function ci-flow ci-eqcheck ci-early ci-scan
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -230,3 +231,8 @@ ci-eqcheck: $(FLOW_DIR)/6_detail_place.odb
 
 ci-early: $(FLOW_DIR)/6_detail_place.odb
 	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early
+
+ci-scan: $(FLOW_DIR)/6_detail_place.odb
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/6_detail_place.v
+	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(FLOW_DIR)/6_detail_place.v
+	$(MAKE) --no-print-directory xprop NETLIST=$(FLOW_DIR)/6_detail_place.v

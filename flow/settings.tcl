@@ -66,8 +66,12 @@ set scan_enable_port scan_en
 set scan_chains_by_clock {clk 7 pclk 1}
 set scan_in_bus scan_in
 set scan_out_bus scan_out
-# First stages of the signal and reset synchronisers
-set scan_last_forbidden {*stage1* *stage\[0\]*}
+# Flops that may not end a chain: the first stages of the signal and reset
+# synchronisers, and flops that reset leaves unknown (SRAM read capture and
+# the APB hold register), which would make scan_out unknown after reset.
+set scan_last_forbidden {*stage1* *stage\[0\]* *u_history.capture* *u_history.previous_high*
+    *u_history.tap_even* *u_history.tap_odd* *u_apb.apb_addr* *u_apb.apb_wdata* *u_apb.apb_write*
+    *u_apb.apb_tag*}
 set scan_band_height 37.8
 
 # Power grid
@@ -101,10 +105,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 
 # Clock tree
 set cts_cluster_size 8
-set cts_max_skew 0.15
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_slew 0.06
+set sram_cluster_size 2
 # The SRAM branch leads the register trees by this much at the slow corner, so
 # that the SRAM input hold is met with few delay cells.
 set sram_clock_lead 0.8
@@ -112,6 +115,8 @@ set register_delay_buffer sg13g2_buf_4
 set register_delay_limit 8
 
 # Timing repair
+# Hold is repaired to 0.1 ns at both corners, because sign-off's extraction
+# reads hold some 20 ps worse than the flow's and the SRAM hold tables are steep.
 set setup_margin 0.05
 set hold_margin 0.1
 
@@ -120,8 +125,12 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
-# Detailed route
+# Routing threads
 set route_threads 8
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on extracted wires
+set eco_setup_margin 0.02
+set eco_hold_margin 0.05
