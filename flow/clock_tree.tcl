@@ -15,8 +15,9 @@ buffer_ports
 detailed_placement
 
 # Take the SRAM clock pins off the clock net
-# The tree builder would balance them against the registers, and R7 needs them
-# ahead of the registers, so they get a branch of their own after the tree.
+# The SRAM inputs hold for about 1 ns at the slow corner, so the SRAM clock
+# must lead the registers that drive them. The tree builder would balance the
+# two, so the SRAMs get a branch of their own after the register trees.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_cell} {
@@ -35,7 +36,7 @@ puts "clock tree: [llength $sram_pins] SRAM clock pins taken off [$clock_net get
 
 # Build the register trees of clk and pclk
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
@@ -46,8 +47,9 @@ set root_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set root_y [expr {[microns [$core yMin]] + 1.0}]
 
 # Hang the SRAMs on their own branch from the clk port
-# The branch root sits at the port, and its own tree keeps the edge sharp at
-# the SRAMs, because their hold time grows with the clock slew.
+# The branch root sits at the port. Each leaf of its tree drives the two clock
+# pins of one SRAM, which keeps the edge sharp, because the SRAM hold time
+# grows with the clock slew.
 set sram_names {}
 foreach iterm $sram_pins {
     $iterm connect $clock_net
@@ -56,7 +58,7 @@ foreach iterm $sram_pins {
 set sram_root [insert_buffer -buffer_cell $sram_clock_buffer -net [$clock_net getName] -load_pins $sram_names \
     -location [list $root_x $root_y] -buffer_name sram_clock_root -net_name sram_clock]
 set sram_net [[[$block findInst [get_full_name $sram_root]] findITerm X] getNet]
-clock_tree_synthesis -clk_nets [$sram_net getName] -sink_clustering_size $cts_cluster_size -max_slew $sram_clock_slew
+clock_tree_synthesis -clk_nets [$sram_net getName] -sink_clustering_size $sram_cluster_size
 
 # Measure how far the SRAM branch leads the registers at this corner
 proc sram_lead {} {
@@ -75,7 +77,8 @@ proc sram_lead {} {
 
 # Delay the register tree of clk until the SRAMs lead by the planned margin
 # Each buffer goes between the port and the register tree's root, so the SRAM
-# branch keeps its early tap.
+# branch keeps its early tap. A lead within 30 ps of the plan is taken, since
+# one more buffer adds about 120 ps.
 set lead [sram_lead]
 set added 0
 while {$lead < $sram_clock_lead - 0.03 && $added < $register_delay_limit} {
@@ -86,7 +89,7 @@ while {$lead < $sram_clock_lead - 0.03 && $added < $register_delay_limit} {
         }
     }
     insert_buffer -buffer_cell $register_delay_buffer -net [$clock_net getName] -load_pins $loads \
-        -location [list $root_x [expr {$root_y + 3.78}]] -buffer_name register_clock_delay -net_name register_clock
+        -location [list $root_x $root_y] -buffer_name register_clock_delay -net_name register_clock
     incr added
     set lead [sram_lead]
 }
@@ -95,22 +98,6 @@ puts [format "clock tree: %d delay buffers ahead of the register tree, SRAM lead
 if {$lead < $sram_clock_lead - 0.1} {
     error "clock tree: the SRAM branch leads by only [format %.3f $lead] ns"
 }
-
-# Check the fanout of every clock net
-set widest 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    set widest [expr {max($widest, $loads)}]
-}
-puts "clock tree: at most $widest loads on a clock net"
 
 # Legalise the new cells
 detailed_placement

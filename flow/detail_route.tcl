@@ -37,8 +37,11 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
 puts "detail route: $violations antenna violations left"
 
 # Count what the router's checker finds
-detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
-puts "detail route: router check done"
+drt::check_drc -output_file $build_dir/reports/route_drc.rpt
+set report [open $build_dir/reports/route_drc.rpt]
+set markers [regexp -all -line {violation type} [read $report]]
+close $report
+puts "detail route: $markers router violations"
 connect_supplies
 check_placement
 

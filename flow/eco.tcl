@@ -31,7 +31,8 @@ proc extracted_misses {label} {
         foreach side {max min} margin [list $::eco_setup_margin $::eco_hold_margin] {
             set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max $margin]
-            set worst [tcl::mathfunc::min 1e9 {*}[lmap path $paths {get_property $path slack}]]
+            set worst [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $side -scenes $corner] \
+                {get_property $path slack}]]
             puts [format "eco: %-6s %-4s %s %4d ends under %.3f ns, worst %.3f ns" $label $corner \
                 [expr {$side eq "max" ? "setup" : "hold "}] [llength $paths] $margin $worst]
             incr misses [llength $paths]
@@ -71,7 +72,7 @@ if {$misses > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_remap
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     set after [net_pins]

@@ -12,6 +12,9 @@ check_placement
 
 # Check the router's rules with the fill in place
 file mkdir $build_dir/reports
-detailed_route -check_only -output_drc $build_dir/reports/fill_drc.rpt
+drt::check_drc -output_file $build_dir/reports/fill_drc.rpt
+set report [open $build_dir/reports/fill_drc.rpt]
+puts "fill: [regexp -all -line {violation type} [read $report]] router violations"
+close $report
 
 save_stage 11_fill

@@ -1,6 +1,7 @@
 # Global route of dpd
 
 source [file join [file dirname [info script]] common.tcl]
+set_thread_count $route_threads
 read_db $build_dir/8_repair_timing.odb
 
 # Load the slow and fast corners
@@ -18,8 +19,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 set_dont_use $dont_use_cells
 
 # Keep signals on Metal2 to Metal5
-# Metal2 and Metal3 lose most of their capacity to pin access and the SRAM
-# channels, so the router is told so and spreads onto Metal4 and Metal5.
+# Metal2 and Metal3 carry the pin access, so global routing leaves most of
+# their tracks free and spreads onto Metal4 and Metal5, which keeps detailed
+# routing short.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -41,6 +43,7 @@ proc report_slack {label} {
 }
 
 # Route on the gcell grid
+# The router stops with an error if any overflow is left.
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack routed
@@ -48,7 +51,7 @@ report_slack routed
 # Repair what the routes show, and route the changes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -40,7 +40,7 @@ report_slack before
 
 # Repair slew and load behind the trees, then setup, then hold
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalise and check

@@ -31,6 +31,7 @@ proc arrival {pin} {
     return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 
+# Print count, times, spread and worst slew of a group of clock pins
 proc summary {label pins} {
     set times [lsort -real [lmap pin $pins {arrival $pin}]]
     set slews [lmap pin $pins {get_property $pin slew_max_rise}]
@@ -98,23 +99,42 @@ foreach clock [all_clocks] {
     report_line $report ""
     foreach side {setup hold} {
         sta::redirect_string_begin
-        report_clock_skew -$side -clock $name -digits 3
+        report_clock_skew -$side -clocks $name -digits 3
         report_line $report [string trim [sta::redirect_string_end]]
     }
     report_line $report ""
 }
 
-# Check the fanout of every clock net
+# Check the fanout of every net of the clock trees
+# The trees are followed from each clock port through buffers, inverters and
+# clock gates, whatever the nets are marked as.
 set widest 0
 set widest_net ""
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]
-    if {$loads > $widest} {
-        set widest $loads
-        set widest_net [$net getName]
+set block [ord::get_db_block]
+foreach clock [all_clocks] {
+    set queue [list [[$block findBTerm [get_full_name [get_property $clock sources]]] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set master [[$iterm getInst] getMaster]
+            set outputs [lmap pin [$master getMTerms] {expr {[$pin getIoType] eq "OUTPUT" ? $pin : [continue]}}]
+            set through [expr {[$master getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] || $through} {
+                set next [[$iterm getInst] findITerm [[lindex $outputs 0] getName]]
+                if {[$next getNet] ne "NULL"} {
+                    lappend queue [$next getNet]
+                }
+            }
+        }
+        if {$loads > $widest} {
+            set widest $loads
+            set widest_net [$net getName]
+        }
     }
 }
 report_line $report "Widest clock net: $widest loads ($widest_net)"

@@ -1,0 +1,20 @@
+# Final database, netlist and parasitics of dpd
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 12_eco
+source $rc_file
+run_hook final
+
+# Write the database and DEF first, because extraction drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+puts "final: wrote $build_dir/final.odb and .def"
+
+# Write the netlist without the filler cells
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+puts "final: wrote $build_dir/final.v"
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+puts "final: wrote $build_dir/final.spef"

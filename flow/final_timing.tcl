@@ -1,0 +1,53 @@
+# Timing of the routed dpd, one mode at one corner
+
+source [file join [file dirname [info script]] common.tcl]
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+read_db $build_dir/final.odb
+foreach lib [dict get [list slow $lib_files fast $fast_lib_files] $corner] {
+    read_liberty $lib
+}
+source $rc_file
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_spef $build_dir/final.spef
+puts "final timing: mode $mode at the $corner corner, on extracted wires"
+set reports $build_dir/reports
+set name final_${mode}_$corner
+
+# Keep the constraints as read for the hand-off
+if {$corner eq "slow"} {
+    write_sdc $build_dir/final_$mode.sdc
+}
+
+# Sum up slack and limits
+set setup_paths [find_timing_paths -path_delay max]
+set hold_paths [find_timing_paths -path_delay min]
+set setup [tcl::mathfunc::min {*}[lmap path $setup_paths {get_property $path slack}]]
+set hold [tcl::mathfunc::min {*}[lmap path $hold_paths {get_property $path slack}]]
+set setup_tns 0.0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set setup_tns [expr {$setup_tns + [get_property $path slack]}]
+}
+set hold_tns 0.0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set hold_tns [expr {$hold_tns + [get_property $path slack]}]
+}
+set summary [open $reports/$name.rpt w]
+report_line $summary [format "%-6s %-4s setup %7.3f ns  tns %8.3f ns  hold %7.3f ns  hold tns %8.3f ns  slew %d  load %d  fanout %d" \
+    $mode $corner $setup $setup_tns $hold $hold_tns [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+foreach side {setup hold} paths [list $setup_paths $hold_paths] {
+    foreach path $paths {
+        set clock [get_property $path endpoint_clock]
+        report_line $summary [format "  %-5s %-5s %7.3f ns  %s" $side [expr {$clock eq "" ? "none" : [get_name $clock]}] \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $summary
+
+# Write the paths in full
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $reports/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} > $reports/${name}_hold.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/${name}_limits.rpt
+puts "final timing: wrote $reports/$name.rpt"

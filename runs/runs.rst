@@ -1,0 +1,18 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is in ns, from sign-off where it was run,
+at the worst corner (setup at slow, hold at fast). The DRC count is the detailed router's. Area is
+that of the standard cells without fill, in um2.
+
+===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
+Run  Record                            Taps   Stage reached   WNS     TNS    Hold    Overflow  DRC  Area
+===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
+P1   ``placement_first_pass.rst``      2      legal place     +0.826  0      --      --        --   338,476
+L1   ``route_first_pass.rst``          4      GDS             +0.733  0      +0.064  1         0    438,635
+===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
+
+P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
+netlist. L1's overflow is one track over the cut capacity of one Metal2 gcell edge, where free tracks
+remained. Run P2 (``placement_floorplan_check.rst``) and run L2 (``route_checks.rst``) fed bad inputs to
+the checks and have no row.
