@@ -349,6 +349,68 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind the ``dpd_clock_gate``
 wrapper, with the scan enable on their test input; they gate the shadow,
 working and APB registers. No chain ends on the first stage of a synchroniser.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.4 wide by 1 high, sized so that standard cells
+and SRAMs fill 52% of the core:
+
+.. code-block:: text
+
+   core area = (standard-cell area after scan + 4 x 685.49 x 219.77 um2) / 0.52
+
+The standard-cell area is the synthesized netlist's, with every flip-flop
+counted as its scan twin. For the first full pass (four FIR taps) this is
+409,693 um2, so the core area is (409,693 + 602,601) / 0.52 = 1,946,719 um2,
+or 1,650.88 by 1,179.20 um at 1.4:1. Snapped to the placement grid (0.48 um
+sites, 3.78 um rows) the core is 1,650.72 by 1,179.36 um. The die adds two
+rows (7.56 um) north and south and 10.56 um east and west, which keeps it at
+1.4:1: 1,671.84 by 1,194.48 um, 1.997 mm2. The outline is fixed at RTL freeze
+and does not grow after it.
+
+The four SRAMs sit flush in the corners of the core. The north pair is in
+orientation R0 and the south pair in MX, so every SRAM's pin edge faces the
+central channel, which runs west to east and is about 700 um high. Each SRAM
+has a 20 um placement halo. The data flow along the channel: the input
+register and both correction stages at the west end, the FIR and the history
+write in the middle, the final sum and the output register at the east end.
+The gap between the north SRAMs takes the APB pins and slave, and the gap
+between the south SRAMs takes the clock, reset and scan pins.
+
+=====  =========================================================  =====
+edge   ports                                                      pins
+=====  =========================================================  =====
+west   ``in_data``, ``in_valid``                                   33
+east   ``dac_data``, ``dac_valid``, ``dac_sync``                   34
+north  ``pclk``, ``presetn``, APB                                  83
+south  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, scan         20
+=====  =========================================================  =====
+
+Signals route on Metal1 to Metal5, and only Metal5 crosses an SRAM.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows. TopMetal1 straps, 4 um wide, run north to south
+over the whole block, ``VDD`` and ``VSS`` alternating with each net every
+75.6 um, joined to the rails by via stacks; they are the block's supply pins.
+Metal5 straps run east to west over each SRAM every 20 um, where they cross
+its Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on ``VDD``, ``VSS!`` on
+``VSS``), and join the TopMetal1 straps above. TopMetal2 is left to the chip.
+The static drop is held within 3% on each rail with the supply fed at the
+chip's TopMetal2 crossings, as *Goldeneye-DPD integration notes*, section
+*Supply*, gives them.
+
+Clock trees
+~~~~~~~~~~~
+
+The SRAMs' input hold time at the slow corner (0.9 to 1.0 ns) exceeds a
+flip-flop's clock-to-output, so the SRAM clock pins get a branch of their own
+that reaches them about 0.8 ns before the flip-flops' clock. The flip-flop
+trees are balanced among themselves, with at most 8 loads on any clock net,
+which is the kit's fanout limit. The lead also widens the SRAM read path,
+which has about 1 ns to spare without it.
+
 Units
 -----
 
