@@ -201,9 +201,32 @@ picture-routed: $(FLOW_DIR)/final.odb
 	MAGICK_THREAD_LIMIT=$(THREADS) magick $(FLOW_DIR)/dpd_routed.png -colors 32 PNG8:doc/dpd_routed.png
 	@ls -l doc/dpd_routed.png
 
-# Rebuild from synthesis to GDS and sign off, then run the own reports
-signoff: synth views final clock-reports
-	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS)
+# Rebuild from synthesis to GDS and sign off, then run the project's own checks
+# The own checks run whatever the verdict, and make fails if either failed.
+SIGNOFF_JOBS ?= 12
+
+.PHONY: signoff power-sources own-checks
+
+signoff: synth views final clock-reports routed-clock-reports power-sources
+	@mkdir -p $(FLOW_DIR)/logs
+	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS); echo $$? > $(FLOW_DIR)/logs/signoff.status
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
+	@echo "signoff: sign-off exit $$(cat $(FLOW_DIR)/logs/signoff.status), own checks exit $$(cat $(FLOW_DIR)/logs/own_checks.status)"
+	@test $$(cat $(FLOW_DIR)/logs/signoff.status) -eq 0 && test $$(cat $(FLOW_DIR)/logs/own_checks.status) -eq 0
+
+# Feed points at the chip's TopMetal2 crossings, for the drop analysis
+power-sources: $(FLOW_DIR)/final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/final.def signoff/dpd.power.toml
+	@git diff --quiet -- signoff/dpd.power.toml 2>/dev/null \
+	    || echo "power-sources: signoff/dpd.power.toml differs from the committed one; commit it with this layout"
+
+own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory xprop NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FLOW_DIR)/final.v
+	@head -n 1 $(FLOW_DIR)/reports/final_func_slow_iir_loop.rpt
 
 FORCE:
 

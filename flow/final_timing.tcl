@@ -50,4 +50,14 @@ close $summary
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $reports/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} > $reports/${name}_hold.rpt
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/${name}_limits.rpt
+
+# Report the loop's own path group, with the derates of the constraints
+if {[llength [find_timing_paths -path_group iir_loop -path_delay max]]} {
+    set loop_slack [get_property [lindex [find_timing_paths -path_group iir_loop -path_delay max] 0] slack]
+    set loop [open $reports/${name}_iir_loop.rpt w]
+    report_line $loop [format "iir_loop %-6s %-4s setup slack %7.3f ns" $mode $corner $loop_slack]
+    close $loop
+    report_checks -path_group iir_loop -path_delay max -format full_clock_expanded \
+        -fields {slew capacitance fanout} >> $reports/${name}_iir_loop.rpt
+}
 puts "final timing: wrote $reports/$name.rpt"

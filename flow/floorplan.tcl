@@ -63,6 +63,12 @@ set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
 set core_width [expr {round(sqrt($core_target * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
+# Keep the outline fixed since RTL freeze
+if {[info exists frozen_core]} {
+    report_line $report [format "core from the formula %.2f x %.2f um, held at the frozen %.2f x %.2f um" \
+        $core_width $core_height {*}$frozen_core]
+    lassign $frozen_core core_width core_height
+}
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 set die_margin_x [expr {round(($aspect_ratio * $die_height - $core_width) / 2 / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $die_margin_x}]

@@ -26,6 +26,8 @@ set site CoreSite
 # Floorplan
 set utilisation 0.52
 set aspect_ratio 1.4
+# The core as frozen at RTL freeze, in um; the formula above is still reported
+set frozen_core {1650.72 1179.36}
 set sram_count 4
 # The die margin is two rows at top and bottom, and the side margins follow so
 # that the die keeps the core's aspect ratio to within one site.

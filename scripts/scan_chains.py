@@ -78,20 +78,33 @@ def main():
     plain_flops = sorted(name for name, (cell, _) in instances.items() if PLAIN_FLOP.match(cell))
     print(f"scan chains: {len(instances)} instances, {len(scan_flops)} scan flops, {len(plain_flops)} plain flops")
 
-    # Follow a net back through assigns and buffers to its source
+    # Follow a net back through assigns, buffers and inverter pairs to its source
+    # Timing repair may put inverter pairs on a scan path; an odd count would invert the chain.
+    inverting = set()
+
     def source(net):
+        inverted = False
+        start = net
         for _ in range(256):
             if net in assigns:
                 net = assigns[net]
                 continue
             driver = drivers.get(net)
             if driver is None:
-                return ("net", net)
+                break
             cell, pins = instances[driver]
             if BUFFER.match(cell):
                 net = pins.get("A", "")
                 continue
+            if INVERTER.match(cell):
+                net = pins.get("A", "")
+                inverted = not inverted
+                continue
+            if inverted:
+                inverting.add(start)
             return ("inst", driver)
+        if inverted:
+            inverting.add(start)
         return ("net", net)
 
     # Follow a clock pin back to a port through buffers and clock gates
@@ -162,6 +175,10 @@ def main():
         length = len(order) if reached == index else -1
         rows.append((index, length, clock, order[0] if order else "-", last or "-"))
         print(f"scan chains: chain {index}  {clock:5}  {len(order):5} flops  {rows[-1][3]} -> {rows[-1][4]}")
+
+    # Flag scan paths through an odd number of inverters
+    for net in sorted(inverting):
+        problems.append(f"{net} reaches its source through an odd number of inverters")
 
     # Flag flops outside every chain
     stray = [flop for flop in scan_flops if flop not in visited]

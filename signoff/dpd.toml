@@ -1,5 +1,5 @@
 # Goldeneye-DPD sign-off configuration
-include = "signoff/dpd.limits.toml"
+include = ["signoff/dpd.limits.toml", "signoff/dpd.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -39,6 +39,28 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers in shift mode"
+
+# Handshake between the APB slave and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req", "u_regs.core_ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_addr", "u_apb.apb_wdata", "u_apb.apb_write", "u_apb.apb_tag"]
+reason = "APB hold register, written only while the request is low and read by the core only while its synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_err", "u_regs.core_tag"]
+reason = "response register, written only while the acknowledge is low and read by the slave only while its synchronised acknowledge is high"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register is wider than 12 bits, and COMMIT takes any write, so write data bits 31:12 are never read"
 
 # Deliberate bench faults, planted at the ports of dut
 [[fault]]
