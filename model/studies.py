@@ -221,15 +221,15 @@ def study_r3():
                       "(B %.3f) %s" % (decay, gain, amplitude, length, frozen - length, states[-1],
                                        settled[-1], bound, "pass" if ok else "FAIL"), flush=True)
     text = table(["d", "A code", "pulse (words)", "B", "idle words to freeze", "state", "output",
-                  "max |y| frozen", "max |y| idle", "check"], rows)
+                  "frozen peak", "idle peak", "check"], rows)
     frozen_2047 = {decay: max(row[7] for row in rows if row[:2] == [decay, 2047]) for decay in R3_DECAYS}
     bound_2047 = {row[0]: row[3] for row in rows if row[1] == 2047}
     longest = max(row[4] for row in rows)
     summary = [
-        "The check is |y| <= B + 0.5 once the state has stopped changing, y = 0 where B < 0.49, and a zero "
+        "The check is abs(y) <= B + 0.5 once the state has stopped changing, y = 0 where B < 0.49, and a zero "
         "state after a positive pulse. Every run %s." % ("passes" if passed else "does not pass"),
         "With A code 2047 the largest frozen output is %s LSB at d = %s (B = %s). The bound holds only once "
-        "the state has stopped changing, since the tail itself is far larger (max |y| idle) and the last part "
+        "the state has stopped changing, since the tail itself is far larger (idle peak) and the last part "
         "of it decays by one state LSB per word. From a long full-scale pulse the state froze after %d idle "
         "words at d = 4095." % (", ".join(str(frozen_2047[d]) for d in R3_DECAYS),
                                 ", ".join(str(d) for d in R3_DECAYS),
@@ -298,7 +298,7 @@ STUDIES = {
            "s[n] = d s[n-1] + (1-d) x[n] in floating point with the same d, and y = x + A s unrounded, "
            "over 12 loop time constants of a step. The table gives the four time constants (d = 3922 is "
            "also the design review's case) with a step of 16384. The sweep then checks every d against "
-           "the bound 0.25% of |A X| + 3B + 1 LSB, with B as in the specification's floor residue section."),
+           "the bound 0.25% of abs(A X) + 3B + 1 LSB, with B as in the specification's floor residue section."),
     "r3": ("R3, floor residue after a negative pulse", study_r3,
            "Stage 1 (recipe coefficients) takes a pulse (amplitude x words) and then 20,000 idle words, with stage 2 "
            "and the FIR at their reset values. The run records when the state stops changing, the frozen "
