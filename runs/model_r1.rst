@@ -1,7 +1,7 @@
 Model run R1, settled step of a correction stage
 ================================================
 
-Command ``python3 model/studies.py --mutants`` at commit ec58540.
+Command ``python3 model/studies.py --mutants`` at commit 2ebebe8.
 
 A step X of 16384 or 16383 on both samples of every word goes through stage 1 (recipe coefficients)
 with stage 2 and the FIR at their reset values, for 20 loop time constants. The settled even and odd

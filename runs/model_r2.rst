@@ -1,13 +1,13 @@
 Model run R2, two-sample stage against the one-sample filter
 ============================================================
 
-Command ``python3 model/studies.py --mutants`` at commit ec58540.
+Command ``python3 model/studies.py --mutants`` at commit 2ebebe8.
 
 A stage with recipe coefficients is compared with the one-sample filter s[n] = d s[n-1] + (1-d) x[n]
 in floating point with the same d, and y = x + A s unrounded, over 12 loop time constants of a step.
 The table gives the four time constants (d = 3922 is also the design review's case) with a step of
-16384. The sweep then checks every d against the bound 0.25% of |A X| + 3B + 1 LSB, with B as in the
-specification's floor residue section.
+16384. The sweep then checks every d against the bound 0.25% of abs(A X) + 3B + 1 LSB, with B as in
+the specification's floor residue section.
 
 ====  ====  ==========  =========  ==============  ==============  ===========
 d     d2    state diff  % of step  out diff A 0.1  out diff A 1.0  bound A 1.0

@@ -1,7 +1,7 @@
 Model run R4, residual of a corrected echo
 ==========================================
 
-Command ``python3 model/studies.py --mutants`` at commit ec58540.
+Command ``python3 model/studies.py --mutants`` at commit 2ebebe8.
 
 A pulse of 16384 for 40 samples passes a channel with an echo at 100 samples, rounded to 16 bits,
 and the block corrects it with one reflection tap at D = 100 and r = -round(echo x 2048). The
