@@ -236,7 +236,7 @@ FORCE:
 # the placed design. Each sign-off run has its own folder.
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-cases ci-function ci-eqcheck ci-early
 

@@ -55,15 +55,15 @@ grid adds its own drop on top.
 Clocks and resets
 -----------------
 
-==========  =================================================================
-port        what the chip must provide
-==========  =================================================================
-``clk``     115 MHz, divided from the DAC clock; the block's data ports are
-            timed against it
-``pclk``    50 MHz APB clock, asynchronous to ``clk``
-``rst_n``   asynchronous, active low; released through a synchroniser inside
-``presetn`` asynchronous, active low; released through a synchroniser inside
-==========  =================================================================
+===========  =================================================================
+port         what the chip must provide
+===========  =================================================================
+``clk``      115 MHz, divided from the DAC clock; the block's data ports are
+             timed against it
+``pclk``     50 MHz APB clock, asynchronous to ``clk``
+``rst_n``    asynchronous, active low; released through a synchroniser inside
+``presetn``  asynchronous, active low; released through a synchroniser inside
+===========  =================================================================
 
 The latency from ``in_data`` to ``dac_data`` is exactly 10 ``clk`` cycles for
 every coefficient setting. The chip aligns flux pulses to drive pulses by

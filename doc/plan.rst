@@ -411,6 +411,17 @@ trees are balanced among themselves, with at most 8 loads on any clock net,
 which is the kit's fanout limit. The lead also widens the SRAM read path,
 which has about 1 ns to spare without it.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit b09b772, after the first full pass to GDS and
+sign-off showed no fault that needed an RTL change. The outline is frozen with
+it: a core of 1,650.72 by 1,179.36 um (1.947 mm2) and a die of 1,671.84 by
+1,194.48 um (1.997 mm2), width to height 1.4 to 1. The floorplan stage
+measures 52.00% utilisation of that core by the synthesized cells, with every
+flip-flop counted as its scan twin, and the four SRAMs. A later change to the
+RTL needs a reason from a report, a review or a failing test.
+
 Units
 -----
 

@@ -27,15 +27,15 @@ corner and puts buffers between the port and the register tree until the lead re
 
 Insertion delay at the end, from ``scripts/report_clocks.tcl`` on the extracted final layout, in ns:
 
-======================  =====  ===================  ===================
-Sinks                   Count  Slow: min, mean, max Fast: min, mean, max
-======================  =====  ===================  ===================
-``clk`` registers       1,954  1.221, 1.277, 1.334  0.526, 0.550, 0.569
-``clk`` clock gates     29     0.821, 0.947, 0.982  0.352, 0.406, 0.421
-``clk`` SRAM pins       8      0.486, 0.487, 0.489  0.227, 0.228, 0.229
-SRAM lead               8      0.790                0.323
-``pclk`` registers      70     0.481, 0.487, 0.499  0.202, 0.206, 0.215
-======================  =====  ===================  ===================
+======================  =====  ====================  ====================
+Sinks                   Count  Slow: min, mean, max  Fast: min, mean, max
+======================  =====  ====================  ====================
+``clk`` registers       1,954  1.221, 1.277, 1.334   0.526, 0.550, 0.569
+``clk`` clock gates     29     0.821, 0.947, 0.982   0.352, 0.406, 0.421
+``clk`` SRAM pins       8      0.486, 0.487, 0.489   0.227, 0.228, 0.229
+SRAM lead               8      0.790                 0.323
+``pclk`` registers      70     0.481, 0.487, 0.499   0.202, 0.206, 0.215
+======================  =====  ====================  ====================
 
 The registers of ``clk`` spread over 113 ps at the slow corner. No net of a clock tree drives more than
 8 pins. The worst clock-pin slew at the slow corner is 88 ps at the registers and 38 ps at the SRAMs.

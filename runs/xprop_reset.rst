@@ -1,5 +1,5 @@
 Four-state run X1, outputs after reset
-=====================================
+======================================
 
 Command ``make xprop``, which runs ``tests/xprop/xprop_tb.sv`` in the simulator in four states on the
 RTL and on the final routed netlist ``build/flow/final.v``, with the kit's cell and SRAM models and
@@ -79,15 +79,17 @@ that netlist both checks passed:
     XPROP PASS
     scan-shift: /tmp/pt/trial/build/stitched.v listing exit 0, simulator exit 0, 1.2 s
 
-=====================  ===========================  ================
-Netlist                Chains ending on such flops  ``make xprop``
-=====================  ===========================  ================
-Routed, current stitch  6 of 8                       fail, 88 samples
-Trial stitch           0 of 8                       pass
-=====================  ===========================  ================
+======================  ===========================  ================
+Netlist                 Chains ending on such flops  ``make xprop``
+======================  ===========================  ================
+Routed, first stitch    6 of 8                       fail, 88 samples
+Trial stitch            0 of 8                       pass
+Routed, changed stitch  0 of 8                       pass
+======================  ===========================  ================
 
-The change to the layout settings is not made yet, so ``make xprop`` fails on the routed netlist
-until it is and the layout is run again.
+The layout settings were changed at commit 7ac1bdd, so that these flops no longer end a chain, and
+the layout was run again. ``make xprop NETLIST=build/flow/final.v`` passed on that routed netlist at
+commit 6856a16, with the chain lengths unchanged.
 
 What was not checked
 --------------------
