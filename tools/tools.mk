@@ -31,7 +31,7 @@ EQ_DIR ?= build/eq
 NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/hints
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -41,7 +41,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard $(DESIGN_JSON)) $(RTL_
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(FIR_TAPS) $(SYNTH_SDC) $(RTL_INCLUDES) $(RTL_FILES) > $(SYNTH_DIR)/dpd.synth.log 2>&1; \
 	status=$$?; grep -E '^synth:|ERROR|SDC-002|FLOW-04[0-2]' $(SYNTH_DIR)/dpd.synth.log; exit $$status
 
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	@test -d $(EQ_HINTS) || { echo "eqcheck: no hints in $(EQ_HINTS); run make synth first"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
