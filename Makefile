@@ -238,9 +238,9 @@ SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-cases ci-function ci-eqcheck ci-early
+.PHONY: ci ci-cases ci-function ci-equivalence ci-early ci-scan
 
-ci: ci-cases ci-function ci-flow ci-eqcheck ci-early ci-scan
+ci: ci-cases ci-function ci-flow ci-equivalence ci-early ci-scan
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -249,8 +249,8 @@ ci-cases:
 ci-function:
 	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
 
-ci-eqcheck: $(FLOW_DIR)/6_detail_place.odb
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/6_detail_place.v EQ_DIR=$(CI_DIR)/eq
+ci-equivalence: $(FLOW_DIR)/6_detail_place.odb
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/6_detail_place.v EQ_DIR=$(CI_DIR)/eq
 
 ci-early: $(FLOW_DIR)/6_detail_place.odb
 	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS) --early $(PLACED_DEF) --out $(CI_DIR)/early

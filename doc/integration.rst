@@ -10,7 +10,7 @@ function is in *Goldeneye-DPD specification* and the ports and registers in
 Hand-off views
 --------------
 
-``make views`` builds every view from the repository into ``build/views``.
+``make views`` builds every view from the repository into ``build/flow/views``.
 
 =======================  ======================================================
 view                     contents
@@ -19,8 +19,7 @@ view                     contents
 ``dpd.lef``              abstract: outline, pins, obstructions on Metal1 to
                          Metal5 and TopMetal1
 ``dpd.v``                final netlist, with scan chains and clock trees
-``dpd_slow.spef``,       parasitics at maximum and minimum RC
-``dpd_fast.spef``
+``dpd.spef``             parasitics of the flow's nominal extraction
 ``dpd_slow.lib``,        timing models at the slow (1.08 V, 125 C) and fast
 ``dpd_fast.lib``         (1.32 V, -40 C) corners, each written on its own
 ``dpd_func.sdc``,        the block's constraints by mode

@@ -408,7 +408,7 @@ The SRAMs' input hold time at the slow corner (0.9 to 1.0 ns) exceeds a
 flip-flop's clock-to-output, so the SRAM clock pins get a branch of their own
 that reaches them about 0.8 ns before the flip-flops' clock. The flip-flop
 trees are balanced among themselves, with at most 8 loads on any clock net,
-which is the kit's fanout limit. The lead also widens the SRAM read path,
+which is the kit's fanout limit. The earlier SRAM clock also widens the SRAM read path,
 which has about 1 ns to spare without it.
 
 RTL freeze

@@ -15,7 +15,7 @@ The SRAM clock pins are taken off ``clk`` before the tree is built, so that the 
 registers only. After the register trees of ``clk`` and ``pclk``, a buffer at the ``clk`` port drives
 the eight SRAM clock pins through a tree of their own, whose leaves each drive the two pins of one
 SRAM. The stage then measures how far the SRAM branch leads the mean register arrival at the slow
-corner and puts buffers between the port and the register tree until the lead reaches 0.8 ns, less
+corner and puts buffers between the port and the register tree until the SRAM clock lead reaches 0.8 ns, less
 30 ps:
 
 ::
@@ -55,11 +55,11 @@ After the tree, before hold repair       +0.601      +0.209      0
 Routed and extracted                     +0.439      +0.169      0
 =======================================  ==========  ==========  =======
 
-The lead alone closes R7, so no delay cell went into an SRAM input path. Hold repair with a margin of
+The SRAM clock lead alone closes R7, so no delay cell went into an SRAM input path. Hold repair with a margin of
 0.1 ns at both corners, with ``scan_en`` freed so that shift paths are repaired too, added 34
 buffers, all on input port paths (``in_data`` into ``input_word``, ``paddr`` and ``pwdata`` into the
 APB hold register), whose minimum input delay is 0 at the mean clock arrival. The SRAM read path gains
-the lead:
+the SRAM clock lead:
 
 ::
 
