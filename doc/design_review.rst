@@ -28,5 +28,5 @@ R6     serious   ``presetn`` during a commit lets the commit's late     core rec
 R7     serious   SRAM input hold misses by 0.6 to 0.7 ns at slow and    SRAM clock branch built about 0.8 ns ahead   minimum-path reports after placement and
                  0.3 ns at fast on about 200 pins                       of the flops; delay cells close the rest     after the clock tree (run L1: +0.61 ns
                                                                                                                      slow, +0.23 ns fast before hold repair);
-                                                                                                                     sign-off hold slack
+                                                                                                                     sign-off hold slack +0.064 ns (run S2)
 =====  ========  =====================================================  ===========================================  ==========================================

@@ -10,9 +10,25 @@ Run  Record                            Taps   Stage reached   WNS     TNS    Hol
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 P1   ``placement_first_pass.rst``      2      legal place     +0.826  0      --      --        --   338,476
 L1   ``route_first_pass.rst``          4      GDS             +0.733  0      +0.064  1         0    438,635
+S1   ``signoff_first_pass.rst``        4      sign-off, FAIL  +0.733  0      +0.064  --        0    438,635
+S2   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.064  --        0    438,635
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
 netlist. L1's overflow is one track over the cut capacity of one Metal2 gcell edge, where free tracks
 remained. Run P2 (``placement_floorplan_check.rst``) and run L2 (``route_checks.rst``) fed bad inputs to
 the checks and have no row.
+
+S1 and S2 read the layout of L1, rebuilt bit-identically; their DRC column is the kit's deck.
+
+Runs without a layout:
+
+========  ================================  ==========================================================
+Run       Record                            Result
+========  ================================  ==========================================================
+R1 to R4  ``model_r1.rst`` to ``_r4.rst``   model runs of the review findings R1 to R4, all pass
+Y1        ``synthesis_fir_taps.rst``        first cell count and ``FIR_TAPS`` 1 to 4; 4 taps chosen
+C1        ``scan_shift.rst``                scan shift through all eight chains, and a crossed pair
+X1        ``xprop_reset.rst``               four-state reset; found unknown scan outputs, then passed
+N1        ``netlist_latency.rst``           bench on the routed netlist, latency 10 in every run
+========  ================================  ==========================================================
