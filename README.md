@@ -13,7 +13,9 @@ across levels does not apply.
 ![Routed layout of dpd](doc/dpd_routed.png)
 
 *The routed block (run L1): the four SRAMs in the corners, the data path in
-the central channel from west to east.*
+the central channel from west to east. The legal placement of the same run,
+with the TopMetal1 supply straps, is in `doc/dpd_placed.png` (`make picture`
+at commit 11415ae).*
 
 ## Targets and results
 
