@@ -22,4 +22,4 @@ netlist. The check was seen to fail on a copy of the final netlist with the driv
 ``+test=core_reset``, which raises ``test_mode`` (``MODE CHECK FAIL: 63 violations``).
 
 Sign-off's own gate-level simulation (``gatesim``) runs all eleven bench runs on the synthesized and
-the routed netlist from three random starts and from all ones; see ``signoff_first_pass.rst``.
+the routed netlist from three random starts and from all ones; see run S1.

@@ -57,5 +57,4 @@ faults                         all nine bench faults caught
 
 Not checked by this run: the density rules (no metal fill is drawn), the inside of the SRAMs, and the
 scan modes beyond shift timing. The project's own checks ran separately: scan shift, four-state
-reset and netlist latency passed on the final netlist (see ``scan_shift.rst``, ``xprop_reset.rst``
-and ``netlist_latency.rst``).
+reset and netlist latency passed on the final netlist (runs C1, X1 and N1).

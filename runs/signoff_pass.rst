@@ -30,7 +30,7 @@ Verdict
     SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
 
 The three checks that failed in run S1 (``structure``, ``crossings``, ``gatesim``) passed after the
-fixes that ``signoff_first_pass.rst`` describes; every other figure is unchanged from S1.
+fixes that the record of run S1 describes; every other figure is unchanged from S1.
 
 Own checks
 ----------

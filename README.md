@@ -20,7 +20,7 @@ at commit 11415ae).*
 ## Targets and results
 
 Figures come from the whole sign-off runs S1 and S2, the layout run L1 and
-the project's own checks; `runs/runs.rst` lists the runs and their records.
+the project's own checks; *Runs* lists the runs and their records.
 The block is signed off: run S2 (`make signoff` at commit 6856a16) gave
 `SIGNOFF PASS` in both modes at the slow, typical and fast corners, and every
 own check passed.
@@ -59,7 +59,8 @@ corners. Open: the limit `cells` in the locked limits, which misstates the
 specification (`signoff/pending`); one track of global-route overflow on one
 Metal2 gcell edge under the reduced capacity that the flow sets (the detailed
 router finished with no violation); and six surviving mutants that no port
-shows (listed with their reasons in `tb/README.rst`).
+shows (listed with their reasons in *Goldeneye-DPD testbench*, section
+*Surviving mutants*).
 
 Not checked by any run: the density rules (no metal fill is drawn), the
 inside of the SRAMs (the kit's black boxes in DRC and LVS), capture-mode test
@@ -70,18 +71,18 @@ patterns, and the hand-off Liberty and SPEF against sign-off's extraction
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | specification: function, formats, pipeline, floorplan, clocks |
-| [doc/interface.rst](doc/interface.rst) | ports, register map, colliding requests, resets |
-| [doc/integration.rst](doc/integration.rst) | what the chip needs: views, supply feed, clocks, port budgets |
-| [doc/design_review.rst](doc/design_review.rst) | review findings R1 to R7 and the tests that cover them |
-| [tb/README.rst](tb/README.rst) | the testbench's runs and its deliberate faults |
-| [runs/runs.rst](runs/runs.rst) | table of runs, with a record of each |
-| [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
+| [Goldeneye-DPD specification](doc/plan.rst) | function, formats, pipeline, floorplan, clocks, RTL freeze |
+| [Goldeneye-DPD interface](doc/interface.rst) | ports, register map, colliding requests, resets |
+| [Goldeneye-DPD integration notes](doc/integration.rst) | what the chip needs: views, supply feed, clocks, port budgets |
+| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R7 and the tests that cover them |
+| [Goldeneye-DPD testbench](tb/README.rst) | the testbench's runs, its deliberate faults and surviving mutants |
+| [Runs](runs/runs.rst) | table of runs, with a record of each |
+| [Tools](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
 
 ## Building
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, the tools listed in
-[tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and
+[Tools](tools/README.rst), OpenROAD and KLayout for pictures and
 the GDS, Python 3, and the sign-off command `signoff`, which is the project's
 sign-off.
 
