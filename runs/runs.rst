@@ -12,6 +12,7 @@ P1   ``placement_first_pass.rst``      2      legal place     +0.826  0      -- 
 L1   ``route_first_pass.rst``          4      GDS             +0.733  0      +0.064  1         0    438,635
 S1   ``signoff_first_pass.rst``        4      sign-off, FAIL  +0.733  0      +0.064  --        0    438,635
 S2   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.064  --        0    438,635
+S3   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.064  --        0    438,635
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -19,7 +20,8 @@ netlist. L1's overflow is one track over the cut capacity of one Metal2 gcell ed
 remained. Run P2 (``placement_floorplan_check.rst``) and run L2 (``route_checks.rst``) fed bad inputs to
 the checks and have no row.
 
-S1 and S2 read the layout of L1, rebuilt bit-identically; their DRC column is the kit's deck.
+S1, S2 and S3 read the layout of L1, rebuilt bit-identically; their DRC column is the kit's deck.
+S3 rebuilt everything from a fresh clone of the repository.
 
 Runs without a layout:
 

@@ -53,3 +53,19 @@ failed``), which the rule ``scan-shift-fault`` requires.
 What this run does not cover: the density rules (no metal fill is drawn), the inside of the SRAMs,
 capture-mode test patterns, and the hand-off Liberty and SPEF, which come from the flow's nominal
 extraction and are not compared with sign-off's.
+
+Run S3, from a fresh clone
+--------------------------
+
+``make signoff`` in a fresh clone of the repository at commit 403571d, with an empty ``HOME`` and an
+empty ``build/``, synthesized, laid out and signed off the block from scratch in 40 minutes. Its
+``final.def`` and its supply feed points were byte for byte those of runs L1 and S2, and it ended:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1940 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
+    netlist-latency: 0 of 4 runs failed
+    iir_loop func   slow setup slack   1.073 ns
+    signoff: sign-off exit 0, own checks exit 0

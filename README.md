@@ -23,7 +23,8 @@ Figures come from the whole sign-off runs S1 and S2, the layout run L1 and
 the project's own checks; *Runs* lists the runs and their records.
 The block is signed off: run S2 (`make signoff` at commit 6856a16) gave
 `SIGNOFF PASS` in both modes at the slow, typical and fast corners, and every
-own check passed.
+own check passed. Run S3 repeated it from a fresh clone at commit 403571d,
+rebuilding every result, with the same layout and the same verdict.
 
 | target | required | measured | run, commit | status |
 |---|---|---|---|---|
