@@ -44,7 +44,7 @@ rebuilding every result, with the same layout and the same verdict.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | S2, 6856a16 | met |
 | power (workload) | reported | 58.1 mW, of which the SRAMs 35.3 mW | S2, 6856a16 | -- |
 
-The locked sign-off limits set `cells = 68000`, twice the specification's
+The sign-off limits set `cells = 68000`, twice the specification's
 planned 34,000 cells; this is listed in `signoff/pending` (`limits-cells`). With
 four FIR taps, the most the specification allows, the block stays below its
 planned size by 7% at synthesis, and adds scan, clock trees and repair to
@@ -56,8 +56,8 @@ The RTL is frozen as of commit b09b772, with the outline above (see the
 specification, section *RTL freeze*). Closed: the specification, model,
 RTL and testbench with mutants and coverage in CI; the floorplan, scan, clock
 trees, routing and GDS; timing in both modes at the slow, typical and fast
-corners. Open: the limit `cells` in the locked limits, which misstates the
-specification (`signoff/pending`); one track of global-route overflow on one
+corners. Open: the sign-off limit `cells`, which is twice the specification's
+planned size (`signoff/pending`); one track of global-route overflow on one
 Metal2 gcell edge under the reduced capacity that the flow sets (the detailed
 router finished with no violation); and six surviving mutants that no port
 shows (listed with their reasons in *Goldeneye-DPD testbench*, section
@@ -89,7 +89,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench and mutant checks, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs |
+| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
