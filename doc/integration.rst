@@ -68,6 +68,13 @@ The latency from ``in_data`` to ``dac_data`` is exactly 10 ``clk`` cycles for
 every coefficient setting. The chip aligns flux pulses to drive pulses by
 this number.
 
+``dac_valid`` rises with the first valid word after ``rst_n`` and then stays
+high until the next ``rst_n``, so the DAC path must take every word while it
+is high. The words that follow a pulse are not idle: they carry the pulse's
+exponential tails and echo corrections, up to 500 words after it. A DAC
+front end that holds or zeroes its output while the sequencer's own valid is
+low would lose them.
+
 Port timing
 -----------
 

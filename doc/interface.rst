@@ -23,7 +23,7 @@ port               dir    bits   edge       function and timing in ``func``
 ``in_data``        in     32     west       two samples, earlier in 15:0; input delay 3.9 ns
 ``in_valid``       in     1      west       word valid; input delay 3.9 ns
 ``dac_data``       out    32     east       two output samples; output delay 5.65 ns
-``dac_valid``      out    1      east       ``in_valid`` delayed by 10 cycles; output delay 5.65 ns
+``dac_valid``      out    1      east       output words in use (see below); output delay 5.65 ns
 ``dac_sync``       in     1      east       clears state and history; input delay 5.65 ns
 ``pclk``           in     1      north      APB clock, 20 ns, asynchronous to ``clk``
 ``presetn``        in     1      north      APB reset, active low, asynchronous
@@ -114,8 +114,9 @@ delay change by commit                            takes effect at the committed 
                                                   earlier sample of that tap is zero in the first word only
                                                   (*Odd delays across a commit*)
 SRAM port A and port B on one address, one edge   never happens, at any delay from 8 to 1000
-``in_valid`` low                                  the word enters as two zero samples; ``dac_valid`` low 10
-                                                  cycles later
+``in_valid`` low                                  the word enters as two zero samples; its output still
+                                                  carries the correction tails, and ``dac_valid`` stays high
+                                                  if a valid word has been taken since the last ``rst_n``
 two writes to one shadow before a commit          the last one counts
 ================================================  ==============================================================
 
@@ -133,7 +134,10 @@ event                                   outcome
 ``rst_n`` low alone                     every ``clk`` register is reset (identity filter, ``D_k`` = 8);
                                         ``in_valid`` is ignored and ``dac_valid`` is low; a transfer in
                                         progress, or started while the slave sees the core in reset,
-                                        ends with ``pslverr`` high and leaves no lasting effect
+                                        ends with ``pslverr`` high and leaves no lasting effect; an
+                                        access whose acknowledge the slave takes on the ``pclk`` edge
+                                        at which it first sees the reset may instead complete normally
+                                        with its original read data, which the reset leaves unchanged
 ``rst_n`` released                      the core flushes its request synchroniser for two cycles and
                                         answers a request still high with an error acknowledge,
                                         performing nothing; the slave sees the core out of reset on the
@@ -156,6 +160,18 @@ both resets                             both sides restart from idle
 stray acknowledge                       an acknowledge whose tag does not match the current transfer is
                                         ignored
 ======================================  ================================================================
+
+Output stream
+-------------
+
+``dac_data`` carries a filter output word on every ``clk`` cycle, 10 cycles
+after the input word it belongs to. ``dac_valid`` is low after a ``clk``
+domain reset, rises with the output of the first word taken with ``in_valid``
+high, and stays high until ``rst_n`` is next asserted. Gaps in ``in_valid`` and
+sync strobes leave it high. The DAC must consume every word while
+``dac_valid`` is high, because the words after a pulse carry its correction
+tails and echo corrections (up to 1,000 samples, 500 words, after the pulse for
+a reflection tap at the longest delay).
 
 Sync strobe
 -----------

@@ -23,8 +23,17 @@ later sample ``x_o`` in bits 31:16, both 16-bit two's complement. Sample
 
 The pipeline advances on every clock and never stalls. A word taken while
 ``in_valid`` is low enters as two zero samples, so correction tails keep
-decaying after a pulse ends. ``dac_valid`` is ``in_valid`` delayed by the
-latency, and ``dac_data`` carries the filter output on every clock.
+decaying after a pulse ends. ``dac_data`` carries the filter output on every
+clock.
+
+``dac_valid`` marks the words that the DAC must use. It is low after a reset
+of the ``clk`` domain, rises with the output of the first word taken with
+``in_valid`` high, exactly the latency after that word, and then stays high
+until the next reset of the ``clk`` domain. A gap in ``in_valid`` or a sync
+strobe does not lower it. The corrections that follow a pulse (the
+exponential tails and the echo corrections up to 1,000 samples later) leave
+the block after the last valid input word, and they are part of the output, so
+the DAC must consume every word while ``dac_valid`` is high.
 
 Number formats
 --------------
@@ -221,8 +230,9 @@ Pipeline and latency
 Edge 0 is the clock edge that samples ``in_data`` into the input register. The
 output register at the east edge is loaded at edge 10, so the latency is
 exactly **10 clock cycles** for every coefficient setting and every
-``FIR_TAPS``: a word sampled at edge ``t`` appears on ``dac_data`` (with
-``dac_valid`` high if it was valid) right after edge ``t + 10``.
+``FIR_TAPS``: a word sampled at edge ``t`` appears on ``dac_data`` right after
+edge ``t + 10``. If it is the first valid word since a reset, ``dac_valid``
+rises right after that edge too.
 
 =====  =========================================  ====================================
 edge   main path                                  read path for the same output word
@@ -279,9 +289,10 @@ asserted asynchronously and released through two-flop reset synchronisers, so
 each domain leaves reset on the second rising edge of its clock after the pin
 rises. ``test_mode`` bypasses the synchronisers.
 
-Every register in the ``clk`` domain is reset: the filter is the identity, its
-state and history are cleared, ``dac_valid`` and ``dac_data`` are zero, and
-``in_valid`` is ignored. The first word taken after ``rst_n`` rises is the one
+Every register in the ``clk`` domain is reset except the held response
+register of the APB handshake: the filter is the identity, its state and
+history are cleared, ``dac_valid`` and ``dac_data`` are zero, and ``in_valid``
+is ignored. The first word taken after ``rst_n`` rises is the one
 at the third rising edge of ``clk``, and that word is processed as the first
 word after a clear. The APB slave's registers are reset by ``presetn``, except
 the hold register, which needs none.
@@ -302,7 +313,10 @@ performs the access into its shadow or control registers, puts the read data,
 the error flag and the tag it took into a held response register, and raises an
 acknowledge that crosses back the same way. The hold and response registers are
 the qualified data of the two crossings: each is written only while its
-request or acknowledge is low and read only while it is high.
+request or acknowledge is low and read only while it is high. Neither has a
+reset. A reset of one domain can come while the other domain is reading the
+register, and a reset that cleared it would change the data under the reader's
+clock edge.
 
 The slave completes the transfer (``pready`` high for one cycle) on an
 acknowledge whose tag matches its own; an acknowledge with another tag is

@@ -111,6 +111,7 @@ class DpdModel:
         self.working = Registers(self.fir_taps)
         self.decode()
         self.commit_pending = False
+        self.output_valid = False
         self.clear()
 
     def decode(self):
@@ -163,7 +164,10 @@ class DpdModel:
             accumulator = fir_sample(self.taps, self.cascade, n)
             accumulator += echo_sample(self.echo_gains, self.delays, self.cascade, n, muted if parity == 0 else ())
             result |= (output_sample(accumulator) & 0xFFFF) << (16 * parity)
-        return result, int(bool(valid))
+
+        # keep dac_valid high from the first valid word until a reset
+        self.output_valid = self.output_valid or bool(valid)
+        return result, int(self.output_valid)
 
     def run(self, lines, commits=()):
         """Filter a fresh stream of (data, valid, dac_sync) lines.

@@ -178,6 +178,16 @@ def floor_residue_case(rng):
                 "(3,500 lines, not 20,000)", writes, make_lines(rng, samples, gaps, syncs=[3300]))
 
 
+def echo_tail_case(rng):
+    words = 800
+    samples = [0] * 40 + [16000] * 20 + [0] * (2 * words - 60)
+    writes = (stage_writes(0, dpd_model.recipe(4061, 205))
+              + echo_writes([205, 0, 0, 0], [1000, 8, 8, 8]))
+    return Case("echo_tail", "10-word pulse, then in_valid low for 770 lines; stage 1 at 0.5 us and 10%, "
+                "echo tap 0 at 1000 samples and 10%, so that its correction leaves 500 lines after the pulse",
+                writes, make_lines(rng, samples, [(30, words - 30)]))
+
+
 def commit_case(rng, name, description, old, new, commit_line=800):
     words = 2000
     samples = [max(-32768, min(32767, a + b))
@@ -271,6 +281,7 @@ def all_cases(seed):
     for index, builder in enumerate(builders):
         yield builder(random.Random(seed * 100 + index))
     yield from commit_cases(random.Random(seed * 100 + len(builders)))
+    yield echo_tail_case(random.Random(seed * 100 + len(builders) + 1))
 
 
 def main():
