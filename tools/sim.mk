@@ -29,7 +29,7 @@ LATENCY_RUNS ?= stream:typical stream:extreme stream:floor_residue workload:work
 LATENCY_CYCLES ?= 10
 BENCH_PERIOD_NS ?= 8.695
 
-.PHONY: scan-shift scan-shift-fault xprop xprop-rtl xprop-netlist netlist-latency
+.PHONY: scan-shift scan-shift-fault xprop xprop-rtl xprop-netlist netlist-latency crossing
 
 # Run the simulator with a time limit and note its wall time: log, tops, file list, plusargs
 sim-run = start=$$(date +%s.%N); \
@@ -99,6 +99,19 @@ xprop-netlist:
 	grep -E '^xprop: .*(unknown|ID|samples|released)|FAIL|^XPROP PASS|stopped after' $(XPROP_DIR)/$(SIM_NAME).log | head -n 30; \
 	echo "xprop-netlist: simulator exit $$status, $$seconds s"; \
 	[ $$status -eq 0 ] && grep -q '^XPROP PASS' $(XPROP_DIR)/$(SIM_NAME).log
+
+# Handshake crossing check on the RTL, with each reset swept across a transfer
+CROSSING_DIR ?= $(SIM_DIR)/crossing
+
+crossing:
+	@test -n "$(RTL_FILES)" || { echo "crossing: $(DESIGN_JSON) names no RTL files"; exit 1; }
+	@mkdir -p $(CROSSING_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tests/crossing/crossing_tb.sv > $(CROSSING_DIR)/rtl.f
+	@echo "crossing: running on the RTL of $(DESIGN_JSON), log in $(CROSSING_DIR)/rtl.log"
+	@$(call sim-run,$(CROSSING_DIR)/rtl.log,crossing_tb,$(CROSSING_DIR)/rtl.f,); \
+	grep -E '^crossing: |FAIL|^CROSSING PASS|stopped after' $(CROSSING_DIR)/rtl.log | head -n 80; \
+	echo "crossing: simulator exit $$status, $$seconds s"; \
+	[ $$status -eq 0 ] && grep -q '^CROSSING PASS' $(CROSSING_DIR)/rtl.log
 
 # Top-level testbench on a netlist, with the scan controls watched
 LATENCY_DIR = $(SIM_DIR)/latency/$(SIM_NAME)
