@@ -225,22 +225,24 @@ own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory crossing
 	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FLOW_DIR)/final.v
 	@head -n 1 $(FLOW_DIR)/reports/final_func_slow_iir_loop.rpt
 
 FORCE:
 
 # Continuous integration
-# The function checks, the flow through legal placement with its checks, the
-# equivalence of the placed netlist with the RTL, and the early sign-off of
-# the placed design. Each sign-off run has its own folder.
+# The function checks, the crossing check on the RTL, the flow through legal
+# placement with its checks, the equivalence of the placed netlist with the
+# RTL, and the early sign-off of the placed design. Each sign-off run has its
+# own folder.
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-cases ci-function ci-equivalence ci-early ci-scan
+.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan
 
-ci: ci-cases ci-function ci-flow ci-equivalence ci-early ci-scan
+ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -248,6 +250,9 @@ ci-cases:
 
 ci-function:
 	$(SIGNOFF) run signoff/dpd.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function
+
+ci-crossing:
+	$(MAKE) --no-print-directory crossing CROSSING_DIR=$(CI_DIR)/crossing
 
 ci-equivalence: $(FLOW_DIR)/6_detail_place.odb
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/6_detail_place.v EQ_DIR=$(CI_DIR)/eq

@@ -43,7 +43,9 @@ proc report_slack {label} {
 }
 
 # Route on the gcell grid
-# The router stops with an error if any overflow is left.
+# The router stops with an error if any overflow is left. It writes no
+# congestion report when nothing is congested, so an earlier run's is removed.
+file delete -force $build_dir/reports/congestion.rpt
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack routed
