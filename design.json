@@ -55,13 +55,14 @@
       "+test=stream +case=identity",
       "+test=stream +case=typical",
       "+test=stream +case=extreme",
-      "+test=stream +case=floor_residue",
+      "+test=stream +case=floor_residue,echo_tail",
       "+test=stream +case=commit_odd,commit_even,commit_far",
       "+test=registers",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=r5",
-      "+test=r6"
+      "+test=r6",
+      "+test=reset_races"
     ]
   },
   "spec": "doc/plan.rst",

@@ -98,3 +98,15 @@ fails = "bench:run/test=r5"
 [[fault]]
 patch = "tests/faults/late_acknowledge.patch"
 fails = "bench:run/test=r6"
+
+[[fault]]
+patch = "tests/faults/valid_follows_input.patch"
+fails = "bench:run/test=stream,case=floor_residue,echo_tail"
+
+[[fault]]
+patch = "tests/faults/error_after_core_reset.patch"
+fails = "bench:run/test=reset_races"
+
+[[fault]]
+patch = "tests/faults/cut_read_zeroed.patch"
+fails = "bench:run/test=reset_races"
