@@ -30,3 +30,34 @@ R7     serious   SRAM input hold misses by 0.6 to 0.7 ns at slow and    SRAM clo
                                                                                                                      slow, +0.23 ns fast before hold repair);
                                                                                                                      sign-off hold slack +0.064 ns (run S2)
 =====  ========  =====================================================  ===========================================  ==========================================
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the first full
+pass, worked three more cases through it. Two held and changed the design.
+
+=====  ========  =====================================================  ===========================================  ==========================================
+id     severity  failing case                                           fix                                          covered by
+=====  ========  =====================================================  ===========================================  ==========================================
+R8     serious   ``dac_valid`` followed ``in_valid``, so the tails and  ``dac_valid`` rises with the first valid     bench run ``stream`` with case
+                 echo corrections that leave after the last valid       word after ``rst_n`` and stays high until    ``echo_tail`` (echo at 1,000 samples,
+                 word (500 words later for an echo at 1,000 samples)    the next; the DAC takes every word while     10-word pulse, 770 idle words), valid
+                 went out marked invalid, and a DAC that honours        it is high                                   and data compared on every line
+                 valid drops them
+R9     serious   ``rst_n`` falling after the slave's synchroniser has   the held response register has no reset;     own check ``make crossing`` (qualified
+                 caught a read's acknowledge cleared the held read      the slave zeroes ``prdata`` with the same    data stable while their request or
+                 data while ``pclk`` could be sampling it; with the     error flag that drives ``pslverr``; an       acknowledge can be seen, ``rst_n`` and
+                 fall inside that edge's setup window the read could    access whose acknowledge the slave takes     ``presetn`` swept in 0.25 ns steps);
+                 end with zero data and no error                        at the edge where it first sees the reset    bench run ``reset_races`` (``rst_n``
+                                                                        may complete with its original data          swept over a read in 0.5 ns steps)
+=====  ========  =====================================================  ===========================================  ==========================================
+
+The third case did not hold for this design. It had the slave see a core
+reset only through a plain synchroniser, so that it dropped a request after
+the core had left reset and the core then error-acknowledged that stale
+request during the next transfer. Here the slave's view of ``rst_n`` asserts
+at once and drops the request at once, and it holds the request low until the
+third ``pclk`` edge after release, which comes after the core's flush at every
+phase of the two clocks. The bench run ``reset_races`` replays the case's
+timing and sweeps the reset over the handshake.

@@ -133,11 +133,13 @@ event                                   outcome
 ======================================  ================================================================
 ``rst_n`` low alone                     every ``clk`` register is reset (identity filter, ``D_k`` = 8);
                                         ``in_valid`` is ignored and ``dac_valid`` is low; a transfer in
-                                        progress, or started while the slave sees the core in reset,
-                                        ends with ``pslverr`` high and leaves no lasting effect; an
-                                        access whose acknowledge the slave takes on the ``pclk`` edge
-                                        at which it first sees the reset may instead complete normally
-                                        with its original read data, which the reset leaves unchanged
+                                        progress ends with ``pslverr`` high on the first ``pclk`` edge
+                                        at which the slave sees the core in reset, and one started
+                                        while it sees the reset ends likewise; either leaves no lasting
+                                        effect; an access whose acknowledge the slave takes on that
+                                        same edge may instead complete normally, a read with its
+                                        original data (the reset leaves the response unchanged) and a
+                                        write as in phase 4 below
 ``rst_n`` released                      the core flushes its request synchroniser for two cycles and
                                         answers a request still high with an error acknowledge,
                                         performing nothing; the slave sees the core out of reset on the
