@@ -203,13 +203,16 @@ picture-routed: $(FLOW_DIR)/final.odb
 
 # Rebuild from synthesis to GDS and sign off, then run the project's own checks
 # The own checks run whatever the verdict, and make fails if either failed.
+# After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources own-checks
 
 signoff: synth views final clock-reports routed-clock-reports power-sources
 	@mkdir -p $(FLOW_DIR)/logs
-	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS); echo $$? > $(FLOW_DIR)/logs/signoff.status
+	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
 	@echo "signoff: sign-off exit $$(cat $(FLOW_DIR)/logs/signoff.status), own checks exit $$(cat $(FLOW_DIR)/logs/own_checks.status)"
 	@test $$(cat $(FLOW_DIR)/logs/signoff.status) -eq 0 && test $$(cat $(FLOW_DIR)/logs/own_checks.status) -eq 0

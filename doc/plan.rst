@@ -436,6 +436,13 @@ measures 52.00% utilisation of that core by the synthesized cells, with every
 flip-flop counted as its scan twin, and the four SRAMs. A later change to the
 RTL needs a reason from a report, a review or a failing test.
 
+A second review of the plan after the freeze led to two changes, with the
+outline unchanged (*Goldeneye-DPD design review*, findings R8 and R9).
+``dac_valid`` now stays high from the first valid word until the next reset,
+and the APB response register has no reset, with ``prdata`` zeroed by the
+slave's error flag. The floorplan stage then measures 52.01% utilisation of
+the frozen core.
+
 Units
 -----
 
