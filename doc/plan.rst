@@ -336,7 +336,9 @@ Two rules keep the handshake whole across a reset of either side.
 The slave sees ``rst_n`` through a three-flop reset synchroniser on ``pclk``,
 asserted at once and released on the third ``pclk`` edge. While it is asserted,
 the slave ends any transfer in progress, or any that starts, with ``pslverr``
-and drops its request. The third edge comes after the core's flush at every
+and drops its request. The flop that raises ``pslverr`` also forces ``prdata``
+to zero, so the two agree even when ``rst_n`` falls at the slave's sampling
+edge. The third edge comes after the core's flush at every
 phase of the two clocks, so a transfer that starts once the slave sees the core
 out of reset is served normally.
 

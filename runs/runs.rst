@@ -13,6 +13,8 @@ L1   ``route_first_pass.rst``          4      GDS             +0.733  0      +0.
 S1   ``signoff_first_pass.rst``        4      sign-off, FAIL  +0.733  0      +0.064  --        0    438,635
 S2   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.064  --        0    438,635
 S3   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.064  --        0    438,635
+L3   ``review_cases.rst``              4      GDS             +1.033  0      +0.096  0         0    442,701
+S4   ``review_cases.rst``              4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -21,7 +23,9 @@ remained. Run P2 (``placement_floorplan_check.rst``) and run L2 (``route_checks.
 the checks and have no row.
 
 S1, S2 and S3 read the layout of L1, rebuilt bit-identically; their DRC column is the kit's deck.
-S3 rebuilt everything from a fresh clone of the repository.
+S3 rebuilt everything from a fresh clone of the repository. L3 is the layout after the RTL changes
+of the second review (findings R8 and R9); its slack figures are the flow's own, and S4 signed it
+off.
 
 Runs without a layout:
 
@@ -33,4 +37,7 @@ Y1        ``synthesis_fir_taps.rst``        first cell count and ``FIR_TAPS`` 1 
 C1        ``scan_shift.rst``                scan shift through all eight chains, and a crossed pair
 X1        ``xprop_reset.rst``               four-state reset; found unknown scan outputs, then passed
 N1        ``netlist_latency.rst``           bench on the routed netlist, latency 10 in every run
+B1        ``review_cases.rst``              bench before and after the second review's fixes; found
+                                            ``pslverr`` with data on ``prdata``, then passed
+K1        ``review_cases.rst``              crossing check, fails before the fix (974 changes), passes
 ========  ================================  ==========================================================
