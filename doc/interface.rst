@@ -99,6 +99,26 @@ A transfer that is in its setup phase or access phase while the slave itself is
 held in reset waits with ``pready`` low and is served once the slave leaves
 reset.
 
+Output stream
+-------------
+
+``dac_data`` carries a filter output word on every ``clk`` cycle, 10 cycles
+after the input word it belongs to. ``dac_valid`` is low after a ``clk``
+domain reset, rises with the output of the first word taken with ``in_valid``
+high, and stays high until ``rst_n`` is next asserted. Gaps in ``in_valid`` and
+sync strobes leave it high. The DAC must consume every word while
+``dac_valid`` is high, because the words after a pulse carry its correction
+tails and echo corrections (up to 1,000 samples, 500 words, after the pulse for
+a reflection tap at the longest delay).
+
+Sync strobe
+-----------
+
+``dac_sync`` is sampled on every ``clk`` edge. If it is high at edge ``t``, the
+word sampled on ``in_data`` at edge ``t + 3`` is the first of a fresh stream,
+and its output appears after edge ``t + 13``. The strobe needs no
+``in_valid``.
+
 Where requests meet
 -------------------
 
@@ -162,23 +182,3 @@ both resets                             both sides restart from idle
 stray acknowledge                       an acknowledge whose tag does not match the current transfer is
                                         ignored
 ======================================  ================================================================
-
-Output stream
--------------
-
-``dac_data`` carries a filter output word on every ``clk`` cycle, 10 cycles
-after the input word it belongs to. ``dac_valid`` is low after a ``clk``
-domain reset, rises with the output of the first word taken with ``in_valid``
-high, and stays high until ``rst_n`` is next asserted. Gaps in ``in_valid`` and
-sync strobes leave it high. The DAC must consume every word while
-``dac_valid`` is high, because the words after a pulse carry its correction
-tails and echo corrections (up to 1,000 samples, 500 words, after the pulse for
-a reflection tap at the longest delay).
-
-Sync strobe
------------
-
-``dac_sync`` is sampled on every ``clk`` edge. If it is high at edge ``t``, the
-word sampled on ``in_data`` at edge ``t + 3`` is the first of a fresh stream,
-and its output appears after edge ``t + 13``. The strobe needs no
-``in_valid``.
