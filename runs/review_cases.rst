@@ -1,5 +1,5 @@
-Runs B1, K1, L3 and S4, the second review's cases
-==================================================
+Runs B1, K1, L3, S4 and S5, the second review's cases
+=====================================================
 
 A second review of the plan gave three cases (*Goldeneye-DPD design review*, section *Second
 review*). Each got a directed test, which was run on the design as it stood at commit 497708e (the
@@ -135,6 +135,26 @@ project's own checks passed on the same layout: floorplan and scan targets, scan
 eight chains (and the crossed-chain copy failing as it must), four-state reset on the RTL and the
 routed netlist, the crossing check, and latency 10 on the routed netlist under three coefficient
 sets and the workload.
+
+Run S5, from a fresh clone
+--------------------------
+
+``make signoff`` in a fresh clone at commit c03d227, with an empty ``HOME`` and an empty
+``build/``, synthesized, laid out and signed off the block from scratch in 39 minutes. Its
+``final.def`` was byte for byte that of run L3, and ``record`` compared its figures with the ones
+that S4 wrote:
+
+::
+
+    PASS  faults       12 of 12 items passed, 97 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
+    CROSSING PASS
+    netlist-latency: 0 of 4 runs failed
+    iir_loop func   slow setup slack   1.250 ns
+    signoff: sign-off exit 0, own checks exit 0
+
+``make ci`` through ``.ci/run`` in another fresh clone at the same commit passed in 7 minutes.
 
 What these runs do not cover: a gate-level simulation with delays of a reset that falls inside a
 ``pclk`` setup window, which is where case 3 would have shown at the ports.

@@ -15,6 +15,7 @@ S2   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.
 S3   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.064  --        0    438,635
 L3   ``review_cases.rst``              4      GDS             +1.033  0      +0.096  0         0    442,701
 S4   ``review_cases.rst``              4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
+S5   ``review_cases.rst``              4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -25,7 +26,7 @@ the checks and have no row.
 S1, S2 and S3 read the layout of L1, rebuilt bit-identically; their DRC column is the kit's deck.
 S3 rebuilt everything from a fresh clone of the repository. L3 is the layout after the RTL changes
 of the second review (findings R8 and R9); its slack figures are the flow's own, and S4 signed it
-off.
+off. S5 rebuilt it bit-identically from a fresh clone and passed with ``record`` compared.
 
 Runs without a layout:
 

@@ -23,12 +23,13 @@ Figures come from the whole sign-off run S4, the layout run L3 and the
 project's own checks; *Runs* lists the runs and their records. The block is
 signed off: run S4 (`make signoff` at commit 19c74e9, after the RTL changes
 of the second design review) gave `SIGNOFF PASS` in both modes at the slow,
-typical and fast corners, and every own check passed. The earlier layout L1
-had passed the same way (runs S2, and S3 from a fresh clone).
+typical and fast corners, and every own check passed. Run S5 repeated it
+from a fresh clone at commit c03d227, rebuilding every result, with the same
+layout, the same verdict and the recorded figures compared.
 
 | target | required | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | S4: `SIGNOFF PASS`, 30 checks passed; `record` renewed `runs/signoff.csv` from this run, as the layout changed | S4, 19c74e9 | met |
+| sign-off | `SIGNOFF PASS` | S4: `SIGNOFF PASS`, 30 checks passed (`record` renewed from this run, as the layout changed); S5 from a fresh clone: 31 passed, `record` compared | S4 19c74e9, S5 c03d227 | met |
 | clock at slow (1.08 V, 125 C) | 115 MHz, setup slack >= 0 in `func` and `shift` | +0.988 ns (`func`, slow) | S4, 19c74e9 | met |
 | hold, every corner | >= 0 | +0.084 ns (fast) | S4, 19c74e9 | met |
 | loop group `iir_loop`, slow, 5% OCV | >= 0 | +1.250 ns | own report, S4, 19c74e9 | met |
