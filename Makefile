@@ -141,11 +141,25 @@ $(FLOW_DIR)/12_eco.odb: flow/eco.tcl $(FLOW_DIR)/11_fill.odb $(FLOW_SDC) $(FLOW_
 $(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/12_eco.odb $(FLOW_COMMON) FORCE
 	$(call run-stage,final,flow/final.tcl)
 
+# Parasitics at maximum and minimum RC
+# The nominal extraction's capacitance is scaled by +12% and -12%, with
+# nominal resistance, which is the corner model of sign-off's timing. The kit's
+# own maximum and minimum rules were not taken (run E1 in the records).
+RC_SCALE_max = 1.12
+RC_SCALE_min = 0.88
+
+$(FLOW_DIR)/final_%.spef: scripts/scale_spef.py $(FLOW_DIR)/final.odb
+	python3 scripts/scale_spef.py $(FLOW_DIR)/final.spef $@ $(RC_SCALE_$*) --corner $*
+
 # Timing, clocks and SRAM hold of the routed design, each mode and corner in a session of its own
+# The slow corner is timed with maximum RC and the fast one with minimum RC.
 FINAL_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_DIR)/reports/final_$(mode)_$(corner).rpt))
 
 final: $(FINAL_REPORTS) routed-clock-reports
 	@cat $(FINAL_REPORTS) | grep -E '^(func|shift) '
+
+$(FLOW_DIR)/reports/final_func_slow.rpt $(FLOW_DIR)/reports/final_shift_slow.rpt: $(FLOW_DIR)/final_max.spef
+$(FLOW_DIR)/reports/final_func_fast.rpt $(FLOW_DIR)/reports/final_shift_fast.rpt: $(FLOW_DIR)/final_min.spef
 
 $(FLOW_DIR)/reports/final_func_%.rpt: flow/final_timing.tcl $(FLOW_DIR)/final.odb constraints/func.sdc
 	$(call run-report,final_func_$*,flow/final_timing.tcl,TIMING_MODE=func TIMING_CORNER=$*)
@@ -153,13 +167,13 @@ $(FLOW_DIR)/reports/final_func_%.rpt: flow/final_timing.tcl $(FLOW_DIR)/final.od
 $(FLOW_DIR)/reports/final_shift_%.rpt: flow/final_timing.tcl $(FLOW_DIR)/final.odb constraints/shift.sdc
 	$(call run-report,final_shift_$*,flow/final_timing.tcl,TIMING_MODE=shift TIMING_CORNER=$*)
 
-routed-clock-reports: $(FLOW_DIR)/final.odb
-	$(call clock-report,final,slow,REPORT_SPEF=$(FLOW_DIR)/final.spef)
-	$(call clock-report,final,fast,REPORT_SPEF=$(FLOW_DIR)/final.spef)
-	$(call sram-report,final,func,slow,REPORT_SPEF=$(FLOW_DIR)/final.spef)
-	$(call sram-report,final,func,fast,REPORT_SPEF=$(FLOW_DIR)/final.spef)
-	$(call sram-report,final,shift,slow,REPORT_SPEF=$(FLOW_DIR)/final.spef)
-	$(call sram-report,final,shift,fast,REPORT_SPEF=$(FLOW_DIR)/final.spef)
+routed-clock-reports: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_max.spef $(FLOW_DIR)/final_min.spef
+	$(call clock-report,final,slow,REPORT_SPEF=$(FLOW_DIR)/final_max.spef)
+	$(call clock-report,final,fast,REPORT_SPEF=$(FLOW_DIR)/final_min.spef)
+	$(call sram-report,final,func,slow,REPORT_SPEF=$(FLOW_DIR)/final_max.spef)
+	$(call sram-report,final,func,fast,REPORT_SPEF=$(FLOW_DIR)/final_min.spef)
+	$(call sram-report,final,shift,slow,REPORT_SPEF=$(FLOW_DIR)/final_max.spef)
+	$(call sram-report,final,shift,fast,REPORT_SPEF=$(FLOW_DIR)/final_min.spef)
 	@grep -h -E "^  (registers|SRAM lead)" $(FLOW_DIR)/reports/clocks_final_*.rpt
 
 # GDS from the final DEF and the kit's cell layouts
@@ -180,17 +194,22 @@ $(FINAL_GDS): flow/gds_merge.py $(FLOW_DIR)/final.odb
 	    || { tail -n 20 $(FLOW_DIR)/logs/gds.log; rm -f $@; echo "gds: failed"; exit 1; }
 	@tail -n 1 $(FLOW_DIR)/logs/gds.log
 
-# Hand-off views: GDS, abstract, Liberty at slow and fast, netlist, parasitics and constraints
+# Hand-off views: GDS, abstract, Liberty at slow and fast, netlist, parasitics
+# at maximum and minimum RC, and constraints
 VIEW_DIR = $(FLOW_DIR)/views
 
 views: $(VIEW_DIR)/dpd_slow.lib $(VIEW_DIR)/dpd_fast.lib $(FINAL_GDS) $(FINAL_REPORTS)
 	cp $(FINAL_GDS) $(VIEW_DIR)/dpd.gds
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/dpd.v
-	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/dpd.spef
+	cp $(FLOW_DIR)/final_max.spef $(VIEW_DIR)/dpd_max.spef
+	cp $(FLOW_DIR)/final_min.spef $(VIEW_DIR)/dpd_min.spef
 	cp $(FLOW_DIR)/final_func.sdc $(VIEW_DIR)/dpd_func.sdc
 	cp $(FLOW_DIR)/final_shift.sdc $(VIEW_DIR)/dpd_shift.sdc
+	rm -f $(VIEW_DIR)/dpd.spef
 	@ls -l $(VIEW_DIR)
 
+$(VIEW_DIR)/dpd_slow.lib: $(FLOW_DIR)/final_max.spef
+$(VIEW_DIR)/dpd_fast.lib: $(FLOW_DIR)/final_min.spef
 $(VIEW_DIR)/dpd_%.lib: flow/views.tcl $(FLOW_DIR)/final.odb $(FLOW_SDC)
 	$(call run-report,views_$*,flow/views.tcl,VIEW_CORNER=$*)
 

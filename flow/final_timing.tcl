@@ -10,13 +10,16 @@ foreach lib [dict get [list slow $lib_files fast $fast_lib_files] $corner] {
 source $rc_file
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-read_spef $build_dir/final.spef
-puts "final timing: mode $mode at the $corner corner, on extracted wires"
-set reports $build_dir/reports
+set rc [dict get $corner_rc $corner]
+set spef [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : "$build_dir/final_$rc.spef"}]
+read_spef $spef
+puts "final timing: mode $mode at the $corner corner, $rc RC ([file tail $spef])"
+set reports [expr {[info exists ::env(TIMING_REPORTS)] ? $::env(TIMING_REPORTS) : "$build_dir/reports"}]
+file mkdir $reports
 set name final_${mode}_$corner
 
 # Keep the constraints as read for the hand-off
-if {$corner eq "slow"} {
+if {$corner eq "slow" && ![info exists ::env(TIMING_SPEF)]} {
     write_sdc $build_dir/final_$mode.sdc
 }
 

@@ -101,6 +101,9 @@ set fast_lib_files [list \
     $sram_dir/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set rcx_rules $platform_dir/rcx_patterns.rules
 
+# RC corner of each timing corner
+set corner_rc [dict create slow max fast min]
+
 # Cells kept out of the tree and the repairs
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}

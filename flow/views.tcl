@@ -6,7 +6,7 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 puts "views: $corner corner"
 
-# Load the final layout with one corner
+# Load the final layout with one corner and its RC corner
 # With both corners loaded, the fast model would take the slow clock-to-output.
 read_db $build_dir/final.odb
 foreach lib [dict get [list slow $lib_files fast $fast_lib_files] $corner] {
@@ -30,7 +30,7 @@ foreach line $lines {
 close $sink
 set ::clock_tree_built 1
 read_sdc $undriven
-read_spef $build_dir/final.spef
+read_spef $build_dir/final_[dict get $corner_rc $corner].spef
 
 # Write the timing model
 write_timing_model -library_name dpd_$corner -cell_name dpd $view_dir/dpd_$corner.lib
