@@ -31,7 +31,7 @@ EQ_DIR ?= build/eq
 NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/hints
 
-.PHONY: synth equivalence
+.PHONY: synth equivalence equivalence-fault
 
 synth: $(SYNTH_NETLIST)
 
@@ -51,5 +51,23 @@ equivalence: $(NETLIST)
 	python3 tools/drop_outputs.py $(NETLIST) $(EQ_DIR)/in/net.v --top dpd --port scan_out
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
 	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
-	status=$$?; grep -E 'Verdict|ERROR|error' eqcheck.out; echo "eqcheck: $(NETLIST) exit $$status"; exit $$status
+	cd $$(realpath $(EQ_DIR)) && start=$$(date +%s.%N) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; wall=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	grep -E 'Verdict|ERROR|error' eqcheck.out; \
+	echo "eqcheck: $(NETLIST) exit $$status in $$wall s" | tee result.txt; exit $$status
+
+# Show that the check fails on a netlist with one gate changed
+# Only exit 1, a difference found, passes here; no answer (2 or more) fails.
+EQ_FAULT_DIR ?= build/eq_fault
+
+equivalence-fault: $(NETLIST)
+	rm -rf $(EQ_FAULT_DIR)
+	mkdir -p $(EQ_FAULT_DIR)
+	python3 scripts/tamper_netlist.py $(NETLIST) $(EQ_FAULT_DIR)/tampered.v
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(EQ_FAULT_DIR)/tampered.v EQ_DIR=$(EQ_FAULT_DIR)/eq; \
+	status=$$(sed -n 's/.* exit \([0-9]*\) in .*/\1/p' $(EQ_FAULT_DIR)/eq/result.txt 2>/dev/null); \
+	if [ "$$status" = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FAULT_DIR)/eq/eqcheck.out; then \
+	    echo "equivalence-fault: the changed gate was found (exit 1)"; \
+	else \
+	    echo "equivalence-fault: FAIL, exit $$status on a netlist with a changed gate"; exit 1; \
+	fi
