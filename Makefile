@@ -249,6 +249,8 @@ own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
 	$(MAKE) --no-print-directory xprop NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory crossing
 	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/final.v EQ_DIR=build/eq_final
+	$(MAKE) --no-print-directory equivalence-fault NETLIST=$(FLOW_DIR)/final.v
 	@head -n 1 $(FLOW_DIR)/reports/final_func_slow_iir_loop.rpt
 
 FORCE:
