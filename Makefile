@@ -253,6 +253,24 @@ own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
 	$(MAKE) --no-print-directory equivalence-fault NETLIST=$(FLOW_DIR)/final.v
 	@head -n 1 $(FLOW_DIR)/reports/final_func_slow_iir_loop.rpt
 
+# Run records: worst paths and port margins from sign-off's timing, and the
+# manifest of the hand-off views; give the run's name and the commit it was
+# built from
+RUN ?=
+COMMIT ?=
+SIGNOFF_OUT ?= build/signoff/dpd
+
+.PHONY: timing-record manifest
+
+timing-record:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "timing-record: give RUN and COMMIT"; exit 1; }
+	python3 scripts/timing_record.py $(SIGNOFF_OUT)/timing --self-test
+	python3 scripts/timing_record.py $(SIGNOFF_OUT)/timing --run $(RUN) --commit $(COMMIT) --output runs/timing_$(RUN).rst
+
+manifest:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "manifest: give RUN and COMMIT"; exit 1; }
+	python3 scripts/manifest.py $(VIEW_DIR) runs/manifest_$(RUN).rst --run $(RUN) --commit $(COMMIT)
+
 FORCE:
 
 # Continuous integration
