@@ -45,11 +45,12 @@ layout, the same verdict and the recorded figures compared.
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | S4, 19c74e9 | met |
 | power (workload) | reported | 58.3 mW, of which the SRAMs 35.3 mW | S4, 19c74e9 | -- |
 
-The sign-off limits set `cells = 68000`, twice the specification's
-planned 34,000 cells; this is listed in `signoff/pending` (`limits-cells`). With
-four FIR taps, the most the specification allows, the block stays below its
-planned size by 7% at synthesis, and adds scan, clock trees and repair to
-reach 35,640 cells. Nothing was added or removed to reach a size.
+The sign-off ceiling on cells (68,000) is twice the specification's planned
+34,000, because synthesis settings alone move the count by half, so the size
+row above is held to the plan. With four FIR taps, the most the specification
+allows, the block stays below its planned size by 7% at synthesis, and adds
+scan, clock trees and repair to reach 35,640 cells. Nothing was added or
+removed to reach a size.
 
 ## Status
 
