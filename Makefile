@@ -207,6 +207,12 @@ views: $(VIEW_DIR)/dpd_slow.lib $(VIEW_DIR)/dpd_fast.lib $(FINAL_GDS) $(FINAL_RE
 	cp $(FLOW_DIR)/final_shift.sdc $(VIEW_DIR)/dpd_shift.sdc
 	rm -f $(VIEW_DIR)/dpd.spef
 	@ls -l $(VIEW_DIR)
+	python3 scripts/check_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/final.def --layout-only
+
+# Check the views against sign-off's timing of the same layout, after sign-off
+views-check:
+	python3 scripts/check_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/final.def --signoff $(SIGNOFF_OUT)
+	python3 scripts/check_views.py --views $(VIEW_DIR) --def $(FLOW_DIR)/final.def --signoff $(SIGNOFF_OUT) --self-test
 
 $(VIEW_DIR)/dpd_slow.lib: $(FLOW_DIR)/final_max.spef
 $(VIEW_DIR)/dpd_fast.lib: $(FLOW_DIR)/final_min.spef
@@ -227,7 +233,7 @@ picture-routed: $(FLOW_DIR)/final.odb
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff power-sources own-checks
+.PHONY: signoff power-sources own-checks views-check
 
 signoff: synth views final clock-reports routed-clock-reports power-sources
 	@mkdir -p $(FLOW_DIR)/logs
@@ -251,6 +257,7 @@ own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
 	$(MAKE) --no-print-directory netlist-latency NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/final.v EQ_DIR=build/eq_final
 	$(MAKE) --no-print-directory equivalence-fault NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory views-check
 	@head -n 1 $(FLOW_DIR)/reports/final_func_slow_iir_loop.rpt
 
 # Run records: worst paths and port margins from sign-off's timing, and the
