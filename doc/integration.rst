@@ -10,7 +10,9 @@ function is in *Goldeneye-DPD specification* and the ports and registers in
 Hand-off views
 --------------
 
-``make views`` builds every view from the repository into ``build/flow/views``.
+``make views`` builds every view from the repository into ``build/flow/views``,
+and ``make signoff`` builds them in the same run that signs the block off.
+Release 1.0 lists each file with its size and SHA-256 in *Runs*.
 
 =======================  ======================================================
 view                     contents
@@ -19,12 +21,31 @@ view                     contents
 ``dpd.lef``              abstract: outline, pins, obstructions on Metal1 to
                          Metal5 and TopMetal1
 ``dpd.v``                final netlist, with scan chains and clock trees
-``dpd.spef``             parasitics of the flow's nominal extraction
-``dpd_slow.lib``,        timing models at the slow (1.08 V, 125 C) and fast
-``dpd_fast.lib``         (1.32 V, -40 C) corners, each written on its own
-``dpd_func.sdc``,        the block's constraints by mode
-``dpd_shift.sdc``
+``dpd_max.spef``,        parasitics at maximum and minimum RC: the nominal
+``dpd_min.spef``         extraction with capacitance +12% and -12%
+``dpd_slow.lib``         timing model at the slow corner (1.08 V, 125 C) with
+                         maximum RC
+``dpd_fast.lib``         timing model at the fast corner (1.32 V, -40 C) with
+                         minimum RC
+``dpd_func.sdc``,        the block's constraints by mode, as written after the
+``dpd_shift.sdc``        clock tree; each stands alone
 =======================  ======================================================
+
+Each timing model is written in a session that holds only its own corner,
+because with both corners loaded the fast model would take the slow
+clock-to-output and hide hold misses at the chip. The models are written
+without the constraints' input drivers, so that your own drivers are not
+counted twice. Sign-off times the block with the same corner model (slow with
+maximum RC, fast with minimum RC). The kit's separately derived maximum and
+minimum extraction rules are not used, because they give two to three times
+the nominal capacitance (run E1 in *Runs*).
+
+``make views`` checks the abstract against the final DEF (size, pins by name,
+edge and layer, obstructions) and the ports of all views. After sign-off, the
+own checks also hold every signal port of both models to an arc of its clock,
+and the models' ``in_data`` and ``dac_sync`` setup and ``dac_data``
+clock-to-output to sign-off's port timing at both corners, within the 5%
+derate of sign-off plus 20 ps.
 
 Outline, pins and layers
 ------------------------
@@ -34,6 +55,41 @@ pins are on Metal2 (north and south edges) and Metal3 (west and east edges),
 grouped by edge as the interface's port table gives. Signals are routed on
 Metal1 to Metal5. TopMetal1 carries the block's supply straps, which are its
 supply pins, and TopMetal2 is left free for the chip.
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
+outline, and its obstructions also lie over the pin shapes of Metal2, Metal3
+and TopMetal1. A router reaches a pin through the obstruction of its own net:
+a trial chip-level route in OpenROAD to one pin on each edge ended with no
+violation. Landing the chip's TopMetal2 vias on the TopMetal1 supply pins
+through that obstruction was not tried.
+
+Placing a copy
+--------------
+
+The supply feed rule below counts from the block's south edge, and the block's
+TopMetal1 straps run north to south, so a copy can be placed in four
+orientations:
+
+===============  ==============================================================
+orientation      what the chip's TopMetal2 grid needs
+===============  ==============================================================
+R0, MY           the copy's south edge 37.5 um below a ``VDD`` strap of the
+                 grid (modulo 150 um)
+MX, R180         the copy's north edge, which is then the block's south edge,
+                 37.5 um above a ``VDD`` strap of the grid (modulo 150 um)
+R90 and the      not allowed: the block's TopMetal1 straps would run parallel
+other turns      to the chip's TopMetal2 straps
+===============  ==============================================================
+
+The die is 1,194.48 um high, which is not a multiple of 150 um, so a copy
+flipped north to south sits on its own phase of the grid. A flipped copy also
+swaps its north and south pin edges (APB against clock, reset and scan).
+
+Leave a placement halo of 10 um around each copy, so that the chip's router
+can reach the pins on Metal2 and Metal3 without cells in the way. The block's
+own rows stop 7.56 um inside the outline at north and south and 10.56 um at
+west and east, so the kit's well and spacing rules hold against any cell
+outside the outline.
 
 Supply
 ------
@@ -64,6 +120,26 @@ port         what the chip must provide
 ``presetn``  asynchronous, active low; released through a synchroniser inside
 ===========  =================================================================
 
+The clock trees are built inside the block. Their insertion delay from the
+clock ports, from the routed clock reports of release 1.0 (run S6), is:
+
+============================  =====================  =====================
+sinks                         slow, max RC (ns)      fast, min RC (ns)
+============================  =====================  =====================
+``clk`` to the registers      1.342 to 1.486,        0.560 to 0.616,
+                              mean 1.409             mean 0.588
+``clk`` to the SRAM clock     0.499 to 0.502         0.216 to 0.218
+pins (``A_CLK``, ``B_CLK``)
+``clk`` to the clock gates    mean 1.000             mean 0.420
+``pclk`` to the registers     0.448 to 0.479,        0.183 to 0.199,
+                              mean 0.462             mean 0.190
+============================  =====================  =====================
+
+The SRAM clock pins lead the registers on purpose, by 0.91 ns at slow, so
+that the SRAM input hold is met with few delay cells. The chip's tree must
+balance its own ``clk`` sinks against 1.409 ns at slow and 0.588 ns at fast;
+the timing models already carry these delays in their arcs.
+
 The latency from ``in_data`` to ``dac_data`` is exactly 10 ``clk`` cycles for
 every coefficient setting. The chip aligns flux pulses to drive pulses by
 this number.
@@ -78,9 +154,10 @@ low would lose them.
 Port timing
 -----------
 
-The block's timing models carry the port budgets below, counted from the
-mean clock arrival at the block's registers. Every input is taken as driven
-by ``sg13g2_buf_4`` and every output as loaded by 20 fF.
+The block is signed off with the port budgets below, counted from the mean
+clock arrival at the block's registers. Sign-off takes every input as driven
+by ``sg13g2_buf_4`` and every output as loaded by 20 fF; the timing models
+leave the driver to you.
 
 ============================  ============================================
 ports                         budget in ``func``
@@ -92,10 +169,59 @@ APB                           8 ns input and output delay on ``pclk``
 scan ports                    25% of the period, in both modes
 ============================  ============================================
 
+The margins left at each interface, from sign-off's timing in ``func`` in
+release 1.0 (run S6), are below. Each is the worst slack of any path through
+the group's ports, exact as *Runs* explains for that run.
+
+=======================  ==============  ================  ============================
+ports                    setup, slow     hold, fast        worst port (setup, hold)
+=======================  ==============  ================  ============================
+``in_data``,             +2.581 ns       +0.119 ns         ``in_valid``, ``in_data[20]``
+``in_valid``
+``dac_sync``             +1.584 ns       +0.177 ns         ``dac_sync``
+``dac_data``,            +1.635 ns       +0.190 ns         ``dac_valid``,
+``dac_valid``                                              ``dac_data[24]``
+APB inputs               +9.953 ns       +0.094 ns         ``psel``, ``pwdata[2]``
+APB outputs              +10.342 ns      +0.191 ns         ``pslverr``, ``pready``
+=======================  ==============  ================  ============================
+
+``pwdata[31:12]`` reach no register and are not timed.
+
+Metal fill and density
+----------------------
+
+The block carries no metal or active fill. Its rows hold the kit's filler
+cells, without decap. The chip's fill step must cover the block's outline on
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1, as well as TopMetal2 with the
+rest of the chip, and keep out of the SRAMs' own layouts. The kit's density
+rules were not checked on the block, so a density window that straddles the
+outline is the chip's to judge.
+
 Test
 ----
 
 Every flip-flop is a scan flip-flop. ``scan_en`` high shifts, ``test_mode``
 high bypasses the reset synchronisers. Chains 0 to 6 are clocked by ``clk``
 and chain 7 by ``pclk``; each runs from ``scan_in[i]`` to ``scan_out[i]``.
-Shift runs at 25 MHz on both clocks.
+Shift runs at 25 MHz on both clocks. Chains 0 to 6 hold 279 or 280
+flip-flops and chain 7 holds 70. No capture-mode patterns have been
+generated.
+
+The SRAMs are outside the scan chains, and their BIST ports are tied off, so
+the chip cannot test the memory arrays through the block:
+
+==========================================  ====================================
+SRAM pins                                   tied to
+==========================================  ====================================
+``A_BIST_EN``, ``B_BIST_EN``                0 (BIST off)
+``A_BIST_CLK``, ``A_BIST_MEN``,             0
+``A_BIST_WEN``, ``A_BIST_REN``,
+``A_BIST_ADDR``, ``A_BIST_DIN``,
+``A_BIST_BM`` and the same on port B
+``A_DLY``, ``B_DLY``                        1, as the memory's datasheet requires
+``A_BM``                                    all ones (port A writes whole words)
+``A_REN``, ``B_WEN``, ``B_BM``, ``B_DIN``   0 (port A only writes, port B only
+                                            reads)
+``A_DOUT``                                  open
+==========================================  ====================================
+
