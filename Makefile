@@ -260,6 +260,24 @@ own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
 	$(MAKE) --no-print-directory views-check
 	@head -n 1 $(FLOW_DIR)/reports/final_func_slow_iir_loop.rpt
 
+# Density of the block's layers, with the kit's density deck
+# The block carries no fill, so the deck reports violations; this target
+# reports each layer's density for the chip's fill step and fails only if the
+# deck's density table is missing.
+DENSITY_DIR ?= build/density
+DRC_DECK_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+.PHONY: density-report
+
+density-report: $(FINAL_GDS)
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	-$(PYTHON_EXE) $(DRC_DECK_DIR)/run_drc.py --path=$(FINAL_GDS) --topcell=dpd --density_only \
+	    --density_thr=$(THREADS) --run_dir=$(abspath $(DENSITY_DIR))/run > $(DENSITY_DIR)/density.log 2>&1
+	@grep -E 'Density % =' $(DENSITY_DIR)/density.log | sed 's/.*: //' | tee $(DENSITY_DIR)/density.txt
+	@test $$(grep -c . $(DENSITY_DIR)/density.txt) -ge 9 || { echo "density-report: no density table in $(DENSITY_DIR)/density.log"; exit 1; }
+	@grep -E 'Violated rules' $(DENSITY_DIR)/density.log | sed 's/.*| //'
+
 # Run records: worst paths and port margins from sign-off's timing, and the
 # manifest of the hand-off views; give the run's name and the commit it was
 # built from

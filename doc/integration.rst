@@ -193,9 +193,11 @@ Metal fill and density
 The block carries no metal or active fill. Its rows hold the kit's filler
 cells, without decap. The chip's fill step must cover the block's outline on
 Activ, GatPoly, Metal1 to Metal5 and TopMetal1, as well as TopMetal2 with the
-rest of the chip, and keep out of the SRAMs' own layouts. The kit's density
-rules were not checked on the block, so a density window that straddles the
-outline is the chip's to judge.
+rest of the chip, and keep out of the SRAMs' own layouts. Sign-off does not
+judge density on the block. The kit's density deck on the released GDS
+(``make density-report``, study D1 in *Runs*) finds every one of those layers
+below its minimum, from Activ at 33% (35% needed) to Metal5 at 9% and
+TopMetal1 at 11%; only GatPoly, at 24%, meets its bound.
 
 Test
 ----

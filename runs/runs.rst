@@ -16,6 +16,8 @@ S3   ``signoff_pass.rst``              4      sign-off, PASS  +0.733  0      +0.
 L3   ``review_cases.rst``              4      GDS             +1.033  0      +0.096  0         0    442,701
 S4   ``review_cases.rst``              4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
 S5   ``review_cases.rst``              4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
+S6   ``release_1_0.rst``               4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
+S7   ``release_1_0.rst``               4      ``--release``   +0.988  0      +0.084  --        0    442,701
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -27,6 +29,9 @@ S1, S2 and S3 read the layout of L1, rebuilt bit-identically; their DRC column i
 S3 rebuilt everything from a fresh clone of the repository. L3 is the layout after the RTL changes
 of the second review (findings R8 and R9); its slack figures are the flow's own, and S4 signed it
 off. S5 rebuilt it bit-identically from a fresh clone and passed with ``record`` compared.
+S6 rebuilt it again from a fresh clone at commit 5bd4c77, with the new limits, the views at
+matching corners and the proof of the final netlist, and S7 ran sign-off's release bars on that
+build. Together they are release 1.0.
 
 Runs without a layout:
 
@@ -41,4 +46,7 @@ N1        ``netlist_latency.rst``           bench on the routed netlist, latency
 B1        ``review_cases.rst``              bench before and after the second review's fixes; found
                                             ``pslverr`` with data on ``prdata``, then passed
 K1        ``review_cases.rst``              crossing check, fails before the fix (974 changes), passes
+E1        ``rc_corners.rst``                extraction rules for the RC corners; the kit's derived
+                                            maximum and minimum rules give 2.2 to 2.7 times the
+                                            nominal capacitance and were not taken
 ========  ================================  ==========================================================

@@ -1,0 +1,127 @@
+Runs S6 and S7: release 1.0
+===========================
+
+Release 1.0 is the block built from commit 5bd4c77. That commit holds the
+limits with the outline goal (``die_area_um2`` at most 1,997,000 um2) and an
+empty pending list, the proof of the final netlist in ``make signoff``, the
+hand-off views at matching corners (run E1) and their check.
+
+Run S6, from a fresh clone
+--------------------------
+
+``make signoff`` in a fresh clone at 5bd4c77, with an empty ``build/`` and an
+empty ``HOME``, synthesized the block, laid it out, wrote every view and
+signed it off in 37 minutes 47 seconds. Its ``final.def`` and its synthesized
+netlist are byte for byte those of run L3 (SHA-256 ``613faf428de0...`` and
+``df496fbd5588...``). Sign-off's last lines:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1930 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 120 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
+
+The goal items read ``die_area_um2: 1.997e+06 (at most 1.997e+06)``,
+``bench_latency_cycles: 10 (at most 18)`` and ``bench_samples_per_cycle: 2
+(at least 2)``. ``record`` compared all 17 figures with ``runs/signoff.csv``
+and found them equal.
+
+The own checks that followed, in the same run:
+
+::
+
+    check_floorplan: passed
+    scan-shift: build/flow/final.v listing exit 0, simulator exit 0, 1.4 s
+    scan-shift: build/sim/scan/final_swapped/swapped.v listing exit 1, simulator exit 1, 1.3 s
+    crossing: 0 changes inside a window, 0 failed transfers, 0 unfinished transfers
+    netlist-latency: 0 of 4 runs failed
+    eqcheck: build/flow/final.v exit 0 in 22.9 s
+    eqcheck: build/eq_fault/tampered.v exit 1 in 39.2 s
+    equivalence-fault: the changed gate was found (exit 1)
+    check_views: every check passed
+    self-test: passed
+    iir_loop func   slow setup slack   1.101 ns
+    signoff: sign-off exit 0, own checks exit 0
+
+The equivalence check proved the final netlist (after the clock trees, timing
+repair, routing and the ECO stage) equal to the RTL: verdict ``EQUIVALENT``,
+exit 0, all 1,405 compare points (67 outputs, 90 register inputs and 1,248
+SRAM pins) proved, with ``scan_en`` held at 0, the scan outputs taken off
+both sides, registers matched freely, and glitches on clocks and resets not
+looked for. This covers the 674 FIR points that sign-off's own rtl check
+leaves to random cycles. The copy with one ``sg13g2_and2_1`` made an
+``sg13g2_or2_1`` ended ``NOT-EQUIVALENT``, exit 1.
+
+The check of the views compared the timing models with sign-off's port
+timing of the same corner (sign-off minus model, against the tolerance):
+
+==============================  ======================  ======================
+figure                          slow, max RC (ns)       fast, min RC (ns)
+==============================  ======================  ======================
+``in_data`` setup               +0.016 (0.176)          -0.016 (0.088)
+``dac_sync`` setup              +0.020 (0.177)          -0.004 (0.092)
+``dac_data`` clock-to-output    +0.091 (0.271)          +0.061 (0.126)
+==============================  ======================  ======================
+
+Only ``in_data[4]``, ``in_data[7]`` and ``in_data[8]`` give an exact setup
+comparison, because sign-off keeps the worst path of each register and the
+other bits' registers have theirs from ``in_valid``. The hold comparisons of
+``in_data`` and ``dac_sync`` use 70 to 90% of their tolerance, because
+sign-off's derates all push hold the same way.
+
+The worst path of each group and the margin at each interface are in
+``timing_S6.rst`` (``make timing-record RUN=S6 COMMIT=5bd4c77``). The views
+with their sizes and SHA-256 are in ``manifest_S6.rst`` (``make manifest``).
+
+Run S7, the release bars
+------------------------
+
+``signoff run signoff/dpd.toml -j 12 --release --out build/signoff_release``
+on the build of S6, with nothing on the pending list, took 14 minutes and
+gave the same figures:
+
+::
+
+    PASS  faults       12 of 12 items passed, 105 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its ``report.json`` has ``release: true`` and no check left out.
+
+Study D1: density of the block's layers
+---------------------------------------
+
+The block carries no fill, so sign-off does not judge density. The kit's
+density deck (``make density-report``, on the GDS of S6) gives each layer's
+density over the whole outline:
+
+==========  =========  ==================
+layer       density    kit's bounds
+==========  =========  ==================
+Activ       33.33%     35% to 55%
+GatPoly     23.61%     at least 15%
+Metal1      25.08%     35% to 60%
+Metal2      16.39%     35% to 60%
+Metal3      18.61%     35% to 60%
+Metal4      17.97%     35% to 60%
+Metal5       8.87%     35% to 60%
+TopMetal1   10.53%     25% to 70%
+TopMetal2    0.00%     25% to 70%
+==========  =========  ==================
+
+The deck also reports its windowed rules for Activ and Metal1 to Metal5 as
+violated. Every layer but GatPoly is below the kit's minimum, so the chip's
+fill step must fill them inside the outline.
+
+Not covered
+-----------
+
+The inside of the SRAMs (black boxes in DRC and LVS), capture-mode test
+patterns, a timed simulation of a reset inside a ``pclk`` setup window, and
+any check of the extraction rules against a field solver. The hand-off SPEF
+carries the flow's own extraction scaled for its RC corner, not sign-off's
+extraction, which differs by about 4% in total capacitance (run E1).

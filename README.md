@@ -17,33 +17,50 @@ four SRAMs in the corners, the data path in the central channel from west to
 east. The legal placement of the same run, with the TopMetal1 supply straps,
 is in `doc/dpd_placed.png` (`make picture`, same commit).*
 
+## Release 1.0
+
+Release 1.0 is built from commit 5bd4c77. In a fresh clone at that commit,
+with an empty `build/` and `HOME`, one `make signoff` (run S6, 38 minutes)
+synthesized the block, laid it out to GDS, wrote every hand-off view, gave
+`SIGNOFF PASS` with 31 checks passed (`record` compared, the goal on
+`die_area_um2` met), and passed every own check: floorplan and scan targets,
+scan shift, four-state reset, the handshake crossing check, netlist latency,
+the proof of the final netlist against the RTL and the check of the views.
+`signoff run signoff/dpd.toml --release` then passed on that same build
+(run S7) with nothing open. `runs/manifest_S6.rst` lists each view with its
+size and SHA-256; `runs/release_1_0.rst` holds the record, and
+`runs/timing_S6.rst` names the worst paths and the interface margins.
+
+The chip receives the GDS, the abstract LEF, the final netlist, SPEF at
+maximum and minimum RC, timing models at the slow corner with maximum RC and
+at the fast corner with minimum RC, and the constraints of both modes, as
+*Goldeneye-DPD integration notes* describes. `make signoff` rebuilds the
+released design from a checkout of that commit.
+
 ## Targets and results
 
-Figures come from the whole sign-off run S4, the layout run L3 and the
-project's own checks; *Runs* lists the runs and their records. The block is
-signed off: run S4 (`make signoff` at commit 19c74e9, after the RTL changes
-of the second design review) gave `SIGNOFF PASS` in both modes at the slow,
-typical and fast corners, and every own check passed. Run S5 repeated it
-from a fresh clone at commit c03d227, rebuilding every result, with the same
-layout, the same verdict and the recorded figures compared.
+Figures come from run S6 (`make signoff` at commit 5bd4c77) and the
+project's own checks in the same run; *Runs* lists the runs and their
+records.
 
 | target | required | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | S4: `SIGNOFF PASS`, 30 checks passed (`record` renewed from this run, as the layout changed); S5 from a fresh clone: 31 passed, `record` compared | S4 19c74e9, S5 c03d227 | met |
-| clock at slow (1.08 V, 125 C) | 115 MHz, setup slack >= 0 in `func` and `shift` | +0.988 ns (`func`, slow) | S4, 19c74e9 | met |
-| hold, every corner | >= 0 | +0.084 ns (fast) | S4, 19c74e9 | met |
-| loop group `iir_loop`, slow, 5% OCV | >= 0 | +1.250 ns | own report, S4, 19c74e9 | met |
-| latency | one constant, at most 18 cycles | 10 cycles on the RTL (every bench run) and on the routed netlist (three coefficient sets and the workload) | S4, 19c74e9 | met |
-| throughput | 2 samples a cycle | 2.0 | S4, 19c74e9 | met |
-| size | about 34,000 cells | 31,574 cells synthesized (30,738 without buffers and ties), 35,640 placed and routed (sign-off's count) | L3, S4 | met, see below |
-| utilisation at RTL freeze | 52% | 52.01% at the floorplan (cells with scan, and SRAMs); 53.7% routed, with clock trees and repair | L3, S4, 19c74e9 | met |
-| outline | 1.4 : 1, no growth after freeze | die 1,671.84 x 1,194.48 um (1.997 mm2), core 1,650.72 x 1,179.36 um | L3 | met |
-| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | 0.048% on `VDD` (0.58 mV), 0.037% on `VSS` | S4, 19c74e9 | met |
-| routing layers | signals Metal1 to Metal5, TopMetal2 free | router and floorplan checks clean; no global-route overflow | S4, L3 | met |
-| DRC, LVS | no marker | none (kit deck with extra rules; SRAMs as black boxes) | S4, 19c74e9 | met |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | S4, 19c74e9 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | S4, 19c74e9 | met |
-| power (workload) | reported | 58.3 mW, of which the SRAMs 35.3 mW | S4, 19c74e9 | -- |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks passed, `record` compared; `--release` passed with nothing open | S6, S7, 5bd4c77 | met |
+| clock at slow (1.08 V, 125 C) | 115 MHz, setup slack >= 0 in `func` and `shift` | +0.988 ns (`func`, slow) | S6, 5bd4c77 | met |
+| hold, every corner | >= 0 | +0.084 ns (fast) | S6, 5bd4c77 | met |
+| loop group `iir_loop`, slow, 5% OCV | >= 0 | +1.230 ns in sign-off; +1.101 ns in the flow's own report at maximum RC | S6, 5bd4c77 | met |
+| latency | one constant, at most 18 cycles | 10 cycles on the RTL (every bench run) and on the final netlist (three coefficient sets and the workload) | S6, 5bd4c77 | met |
+| throughput | 2 samples a cycle | 2.0 | S6, 5bd4c77 | met |
+| size | about 34,000 cells | 31,574 cells synthesized (30,742 without buffers and ties), 35,640 placed and routed (sign-off's count) | S6, 5bd4c77 | met, see below |
+| utilisation at RTL freeze | 52% | 52.01% at the floorplan (cells with scan, and SRAMs); 53.7% routed, with clock trees and repair | S6, 5bd4c77 | met |
+| outline | 1.4 : 1, no growth after freeze (goal `die_area_um2` at most 1,997,000 um2) | die 1,671.84 x 1,194.48 um (1,996,979 um2), core 1,650.72 x 1,179.36 um | S6, 5bd4c77 | met |
+| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | 0.048% on `VDD` (0.58 mV), 0.037% on `VSS` | S6, 5bd4c77 | met |
+| routing layers | signals Metal1 to Metal5, TopMetal2 free | router and floorplan checks clean; no global-route overflow | S6, 5bd4c77 | met |
+| DRC, LVS | no marker | none (kit deck with extra rules; SRAMs as black boxes) | S6, 5bd4c77 | met |
+| equivalence of the final netlist | proved, exit 0 | proved equal to the RTL, exit 0 in 23 s (1,405 compare points, scan held off); a copy with one gate changed fails, exit 1 | S6, 5bd4c77 | met |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | S6, 5bd4c77 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | S6, 5bd4c77 | met |
+| power (workload) | reported | 58.3 mW, of which the SRAMs 35.3 mW | S6, 5bd4c77 | -- |
 
 The sign-off ceiling on cells (68,000) is twice the specification's planned
 34,000, because synthesis settings alone move the count by half, so the size
@@ -59,21 +76,33 @@ specification, section *RTL freeze*). A second design review then changed
 two things at the APB and DAC ports (findings R8 and R9 in *Goldeneye-DPD
 design review*): `dac_valid` stays high from the first valid word until the
 next reset, so the DAC keeps the correction tails, and the APB response
-register has no reset. The outline did not change. Closed: the
-specification, model, RTL and testbench with mutants and coverage in CI; the
-floorplan, scan, clock trees, routing and GDS; timing in both modes at the
-slow, typical and fast corners. Open: the sign-off limit `cells`, which is
-twice the specification's planned size (`signoff/pending`), and six
-surviving mutants that no port shows (listed with their reasons in
-*Goldeneye-DPD testbench*, section *Surviving mutants*).
+register has no reset. The outline did not change.
 
-Not checked by any run: the density rules (no metal fill is drawn), the
-inside of the SRAMs (the kit's black boxes in DRC and LVS), capture-mode test
-patterns, and the hand-off Liberty and SPEF against sign-off's extraction
-(they come from the flow's single nominal extraction). The resets' races
-with the APB handshake are simulated without cell delays, so a reset that
-falls inside a `pclk` setup window is covered by reasoning and by the crossing
-check's stability rule, not by a timed simulation.
+Closed: the specification, model, RTL and testbench with mutants and
+coverage in CI; the floorplan, scan, clock trees, routing and GDS; timing in
+both modes at the slow, typical and fast corners; the proof of the final
+netlist; the hand-off views at matching corners. Nothing is on the sign-off
+pending list. Open: six surviving mutants that no port shows (listed with
+their reasons in *Goldeneye-DPD testbench*, section *Surviving mutants*).
+
+Not checked by any run:
+
+- The kit's density rules, because the block carries no metal or active fill;
+  the chip's fill step covers the outline (see the integration notes).
+- The inside of the SRAMs, which DRC and LVS take as the kit's black boxes,
+  and which the chip cannot test through the block (BIST tied off).
+- Capture-mode test patterns, which have not been generated; only scan shift
+  is simulated.
+- Sign-off's rtl check leaves 674 of 7,387 compare points (the FIR products)
+  to 20,000 random cycles; the equivalence proof of the final netlist covers
+  them, with `scan_en` held at 0 and glitches on clocks and resets not looked
+  for.
+- The resets' races with the APB handshake are simulated without cell
+  delays, so a reset that falls inside a `pclk` setup window is covered by
+  reasoning and by the crossing check's stability rule, not by a timed
+  simulation.
+- The hand-off SPEF scales the nominal extraction for its RC corner, as
+  sign-off does; no field solver or silicon stands behind either rule set.
 
 ## Documents
 
@@ -100,7 +129,8 @@ sign-off.
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
-| `make views` | hand-off views: GDS, abstract LEF, Liberty at slow and fast, netlist, SPEF, SDC |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make views` | hand-off views: GDS, abstract LEF, Liberty at slow (maximum RC) and fast (minimum RC), netlist, SPEF at maximum and minimum RC, SDC; checks the abstract against the layout |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off and the project's own checks, including the proof of the final netlist and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make timing-record manifest RUN=... COMMIT=...` | after a sign-off run: its worst paths and interface margins, and the views' manifest, into `runs/` |
 
 `build/` holds every result; nothing in it is committed.
