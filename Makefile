@@ -278,6 +278,23 @@ density-report: $(FINAL_GDS)
 	@test $$(grep -c . $(DENSITY_DIR)/density.txt) -ge 9 || { echo "density-report: no density table in $(DENSITY_DIR)/density.log"; exit 1; }
 	@grep -E 'Violated rules' $(DENSITY_DIR)/density.log | sed 's/.*| //'
 
+# Join a placed copy to a chip-level TopMetal2 grid in each allowed
+# orientation, from the abstract alone, and check that the vias fall on the
+# feed rows that sign-off's drop analysis used. A flipped copy sits 80.52 um
+# higher (modulo 150 um), because the die is 1,194.48 um high.
+FEED_PLACES = R0:159.34 MY:159.34 MX:239.86 R180:239.86
+
+.PHONY: feed-trial
+
+feed-trial: $(VIEW_DIR)/dpd.lef
+	@mkdir -p $(FLOW_DIR)/logs
+	@for place in $(FEED_PLACES); do \
+	    VIEW_LEF=$(VIEW_DIR)/dpd.lef TRIAL_ORIENT=$${place%%:*} TRIAL_Y=$${place#*:} TRIAL_FEEDS_PER_ROW=22 \
+	        $(PNR) -threads 2 -no_splash -exit scripts/feed_trial.tcl > $(FLOW_DIR)/logs/feed_$${place%%:*}.log 2>&1; \
+	    status=$$?; grep '^feed:' $(FLOW_DIR)/logs/feed_$${place%%:*}.log; \
+	    test $$status -eq 0 || { echo "feed-trial: $${place%%:*} failed, see $(FLOW_DIR)/logs/feed_$${place%%:*}.log"; exit 1; }; \
+	done
+
 # Run records: worst paths and port margins from sign-off's timing, and the
 # manifest of the hand-off views; give the run's name and the commit it was
 # built from

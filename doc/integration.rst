@@ -60,8 +60,10 @@ The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
 outline, and its obstructions also lie over the pin shapes of Metal2, Metal3
 and TopMetal1. A router reaches a pin through the obstruction of its own net:
 a trial chip-level route in OpenROAD to one pin on each edge ended with no
-violation. Landing the chip's TopMetal2 vias on the TopMetal1 supply pins
-through that obstruction was not tried.
+violation. ``make feed-trial`` places a copy from the abstract alone in each
+allowed orientation, crosses it with TopMetal2 straps as below and lets the
+power grid generator join them: it drops 176 vias on each net's TopMetal1
+pins, at exactly the feed rows that sign-off's drop analysis used.
 
 Placing a copy
 --------------
@@ -82,7 +84,11 @@ other turns      to the chip's TopMetal2 straps
 ===============  ==============================================================
 
 The die is 1,194.48 um high, which is not a multiple of 150 um, so a copy
-flipped north to south sits on its own phase of the grid. A flipped copy also
+flipped north to south sits 80.52 um higher on the grid (modulo 150 um) than
+an unflipped one. ``make feed-trial`` places R0 and MY copies at 159.34 um and
+MX and R180 copies at 239.86 um above a top whose ``VDD`` straps are centred at
+48.84 um plus a multiple of 150 um, and fails on any other phase (run F1 in
+*Runs*). A flipped copy also
 swaps its north and south pin edges (APB against clock, reset and scan).
 
 Leave a placement halo of 10 um around each copy, so that the chip's router

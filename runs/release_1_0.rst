@@ -117,6 +117,33 @@ The deck also reports its windowed rules for Activ and Metal1 to Metal5 as
 violated. Every layer but GatPoly is below the kit's minimum, so the chip's
 fill step must fill them inside the outline.
 
+Run F1: supply feed of a placed copy
+------------------------------------
+
+``make feed-trial`` read the abstract of S6 into a bare top (1,900 x 1,800 um),
+placed one copy in each allowed orientation, laid TopMetal2 straps 4 um wide
+east to west, each net every 150 um, and joined them to the copy with the power
+grid generator. Every orientation gave the signed-off feed rows, with 22 vias
+on each row, through the abstract's TopMetal1 obstruction:
+
+::
+
+    feed: u_dpd at y 239.86 um, MX
+    feed: VDD vias at 37.50 187.50 337.50 487.50 637.50 787.50 937.50 1087.50 um from the block's south edge, 22 a row
+    feed: VSS vias at 112.50 262.50 412.50 562.50 712.50 862.50 1012.50 1162.50 um from the block's south edge, 22 a row
+    feed: MX joined at the signed-off feed rows
+
+R0 and MY at 159.34 um gave the same rows. With an MX copy at 230.52 um, off
+the rule's phase, the rows fell at 28.16 and 103.16 um and the trial failed:
+
+::
+
+    feed: FAIL VSS expected rows 112.50 262.50 412.50 562.50 712.50 862.50 1012.50 1162.50 with 22 vias each
+    feed-trial: MX failed, see build/flow/logs/feed_MX.log
+
+The trial checks via placement only; it does not route signals or run DRC on
+the top.
+
 Not covered
 -----------
 

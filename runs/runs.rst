@@ -46,6 +46,8 @@ N1        ``netlist_latency.rst``           bench on the routed netlist, latency
 B1        ``review_cases.rst``              bench before and after the second review's fixes; found
                                             ``pslverr`` with data on ``prdata``, then passed
 K1        ``review_cases.rst``              crossing check, fails before the fix (974 changes), passes
+F1        ``release_1_0.rst``               chip-level supply feed of a placed copy in four
+                                            orientations; fails off the rule's phase
 E1        ``rc_corners.rst``                extraction rules for the RC corners; the kit's derived
                                             maximum and minimum rules give 2.2 to 2.7 times the
                                             nominal capacitance and were not taken

@@ -1,0 +1,3 @@
+module top ();
+    dpd u_dpd ();
+endmodule

@@ -131,6 +131,7 @@ sign-off.
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow (maximum RC) and fast (minimum RC), netlist, SPEF at maximum and minimum RC, SDC; checks the abstract against the layout |
 | `make signoff` | everything from a clean checkout to GDS and the views, then the whole sign-off and the project's own checks, including the proof of the final netlist and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make feed-trial` | places a copy from the abstract in each allowed orientation and checks that a chip-level TopMetal2 grid joins it at the signed-off feed rows |
 | `make density-report` | the kit's density deck on the GDS, for the chip's fill step (the block carries no fill, so the deck's violations are expected) |
 | `make timing-record manifest RUN=... COMMIT=...` | after a sign-off run: its worst paths and interface margins, and the views' manifest, into `runs/` |
 
