@@ -58,8 +58,10 @@ def main():
         sys.exit(f"gds_merge: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
 
     # Write the top cell and all below it
+    # Leave out the write time, so that a rebuild gives the same file
     save = db.SaveLayoutOptions()
     save.select_cell(top.cell_index())
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     print(f"gds_merge: wrote {args.out}, top cell {args.top}, {len(list(top.each_child_cell()))} cell kinds")
 

@@ -19,7 +19,7 @@ source $rc_file
 set source [open $sdc_file]
 set lines [split [read $source] "\n"]
 close $source
-set undriven $view_dir/func_undriven_$corner.sdc
+set undriven $build_dir/func_undriven_$corner.sdc
 set sink [open $undriven w]
 puts $sink "# Written by flow/views.tcl from $sdc_file, without set_driving_cell"
 foreach line $lines {
