@@ -127,7 +127,7 @@ port         what the chip must provide
 ===========  =================================================================
 
 The clock trees are built inside the block. Their insertion delay from the
-clock ports, from the routed clock reports of release 1.0 (run S6), is:
+clock ports, from the routed clock reports of release 1.0 (run S8), is:
 
 ============================  =====================  =====================
 sinks                         slow, max RC (ns)      fast, min RC (ns)
@@ -176,7 +176,7 @@ scan ports                    25% of the period, in both modes
 ============================  ============================================
 
 The margins left at each interface, from sign-off's timing in ``func`` in
-release 1.0 (run S6), are below. Each is the worst slack of any path through
+release 1.0 (run S8), are below. Each is the worst slack of any path through
 the group's ports, exact as *Runs* explains for that run.
 
 =======================  ==============  ================  ============================

@@ -1,27 +1,36 @@
-Runs S6 and S7: release 1.0
-===========================
+Runs S6 to S9: release 1.0
+==========================
 
-Release 1.0 is the block built from commit 5bd4c77. That commit holds the
+Release 1.0 is the block built from commit af42ac9. That commit holds the
 limits with the outline goal (``die_area_um2`` at most 1,997,000 um2) and an
 empty pending list, the proof of the final netlist in ``make signoff``, the
 hand-off views at matching corners (run E1) and their check.
 
-Run S6, from a fresh clone
+A first pass, runs S6 and S7 at commit 5bd4c77, passed in the same way. Its
+GDS, however, carried the library and cell write dates and differed from an
+identical rebuild in 1,494 bytes, so its SHA-256 could not be repeated.
+Commit af42ac9 writes the GDS without dates and moves the views' working
+constraints out of the views folder; nothing else changed. Runs S8 and S9
+repeated S6 and S7 at that commit and are the release.
+
+Run S8, from a fresh clone
 --------------------------
 
-``make signoff`` in a fresh clone at 5bd4c77, with an empty ``build/`` and an
+``make signoff`` in a fresh clone at af42ac9, with an empty ``build/`` and an
 empty ``HOME``, synthesized the block, laid it out, wrote every view and
-signed it off in 37 minutes 47 seconds. Its ``final.def`` and its synthesized
-netlist are byte for byte those of run L3 (SHA-256 ``613faf428de0...`` and
-``df496fbd5588...``). Sign-off's last lines:
+signed it off in 36 minutes 56 seconds. Its ``final.def`` and its synthesized
+netlist are byte for byte those of runs L3 and S6 (SHA-256
+``613faf428de0...`` and ``df496fbd5588...``), and every view but the GDS is
+byte for byte that of S6. Its GDS equals one rebuilt in another build folder
+(SHA-256 ``5056d18ea555...``). Sign-off's last lines:
 
 ::
 
-    PASS  drc          3 of 3 items passed, 1930 s
+    PASS  drc          3 of 3 items passed, 1892 s
             note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: density was not checked
     PASS  goals        3 of 3 items passed, 0 s
-    PASS  faults       12 of 12 items passed, 120 s
+    PASS  faults       12 of 12 items passed, 96 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
 
@@ -35,29 +44,31 @@ The own checks that followed, in the same run:
 ::
 
     check_floorplan: passed
-    scan-shift: build/flow/final.v listing exit 0, simulator exit 0, 1.4 s
-    scan-shift: build/sim/scan/final_swapped/swapped.v listing exit 1, simulator exit 1, 1.3 s
+    scan-shift: build/flow/final.v listing exit 0, simulator exit 0, 1.1 s
+    scan-shift: build/sim/scan/final_swapped/swapped.v listing exit 1, simulator exit 1, 1.0 s
     crossing: 0 changes inside a window, 0 failed transfers, 0 unfinished transfers
     netlist-latency: 0 of 4 runs failed
-    eqcheck: build/flow/final.v exit 0 in 22.9 s
-    eqcheck: build/eq_fault/tampered.v exit 1 in 39.2 s
     equivalence-fault: the changed gate was found (exit 1)
     check_views: every check passed
     self-test: passed
     iir_loop func   slow setup slack   1.101 ns
     signoff: sign-off exit 0, own checks exit 0
 
-The equivalence check proved the final netlist (after the clock trees, timing
+The equivalence check of ``build/flow/final.v`` ended with exit 0 in 15.2 s,
+and that of the copy with a changed gate with exit 1 in 36.8 s (S6: 22.9 s
+and 39.2 s). It proved the final netlist (after the clock trees, timing
 repair, routing and the ECO stage) equal to the RTL: verdict ``EQUIVALENT``,
-exit 0, all 1,405 compare points (67 outputs, 90 register inputs and 1,248
-SRAM pins) proved, with ``scan_en`` held at 0, the scan outputs taken off
-both sides, registers matched freely, and glitches on clocks and resets not
-looked for. This covers the 674 FIR points that sign-off's own rtl check
-leaves to random cycles. The copy with one ``sg13g2_and2_1`` made an
-``sg13g2_or2_1`` ended ``NOT-EQUIVALENT``, exit 1.
+all 1,405 compare points (67 outputs, 90 register inputs and 1,248 SRAM pins)
+proved, with ``scan_en`` held at 0, the scan outputs taken off both sides,
+registers matched freely, and glitches on clocks and resets not looked for.
+This covers the 674 FIR points that sign-off's own rtl check leaves to random
+cycles. The copy with one ``sg13g2_and2_1`` made an ``sg13g2_or2_1`` ended
+``NOT-EQUIVALENT``.
 
-The check of the views compared the timing models with sign-off's port
-timing of the same corner (sign-off minus model, against the tolerance):
+The netlist latency runs gave 10 cycles under the typical, extreme and
+floor-residue coefficient sets and the workload. The check of the views
+compared the timing models with sign-off's port timing of the same corner
+(sign-off minus model, against the tolerance):
 
 ==============================  ======================  ======================
 figure                          slow, max RC (ns)       fast, min RC (ns)
@@ -74,30 +85,40 @@ other bits' registers have theirs from ``in_valid``. The hold comparisons of
 sign-off's derates all push hold the same way.
 
 The worst path of each group and the margin at each interface are in
-``timing_S6.rst`` (``make timing-record RUN=S6 COMMIT=5bd4c77``). The views
-with their sizes and SHA-256 are in ``manifest_S6.rst`` (``make manifest``).
+``timing_S8.rst`` (``make timing-record RUN=S8 COMMIT=af42ac9``); they are
+the same as in S6. The views with their sizes and SHA-256 are in
+``manifest_S8.rst`` (``make manifest``).
 
-Run S7, the release bars
+Run S9, the release bars
 ------------------------
 
 ``signoff run signoff/dpd.toml -j 12 --release --out build/signoff_release``
-on the build of S6, with nothing on the pending list, took 14 minutes and
-gave the same figures:
+on the build of S8, with nothing on the pending list, took 12 minutes and gave
+the same figures:
 
 ::
 
-    PASS  faults       12 of 12 items passed, 105 s
+    PASS  drc          3 of 3 items passed, 583 s
+    PASS  faults       12 of 12 items passed, 98 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
 
 Its ``report.json`` has ``release: true`` and no check left out.
 
+Runs S6 and S7
+--------------
+
+S6 (``make signoff`` in a fresh clone at 5bd4c77) took 37 minutes 47 seconds
+and gave ``SIGNOFF PASS`` with 31 checks and every own check passing, with
+the same figures as S8. S7 (``--release`` on that build) passed in 14 minutes
+with nothing open.
+
 Study D1: density of the block's layers
 ---------------------------------------
 
 The block carries no fill, so sign-off does not judge density. The kit's
-density deck (``make density-report``, on the GDS of S6) gives each layer's
-density over the whole outline:
+density deck (``make density-report``, on the GDS of S6, whose shapes S8's
+GDS repeats) gives each layer's density over the whole outline:
 
 ==========  =========  ==================
 layer       density    kit's bounds
@@ -120,10 +141,10 @@ fill step must fill them inside the outline.
 Run F1: supply feed of a placed copy
 ------------------------------------
 
-``make feed-trial`` read the abstract of S6 into a bare top (1,900 x 1,800 um),
-placed one copy in each allowed orientation, laid TopMetal2 straps 4 um wide
-east to west, each net every 150 um, and joined them to the copy with the power
-grid generator. Every orientation gave the signed-off feed rows, with 22 vias
+``make feed-trial`` read the abstract of S6 (the same file as S8's) into a
+bare top (1,900 x 1,800 um), placed one copy in each allowed orientation, laid
+TopMetal2 straps 4 um wide east to west, each net every 150 um, and joined
+them to the copy with the power grid generator. Every orientation gave the signed-off feed rows, with 22 vias
 on each row, through the abstract's TopMetal1 obstruction:
 
 ::

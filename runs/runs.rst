@@ -18,6 +18,8 @@ S4   ``review_cases.rst``              4      sign-off, PASS  +0.988  0      +0.
 S5   ``review_cases.rst``              4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
 S6   ``release_1_0.rst``               4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
 S7   ``release_1_0.rst``               4      ``--release``   +0.988  0      +0.084  --        0    442,701
+S8   ``release_1_0.rst``               4      sign-off, PASS  +0.988  0      +0.084  --        0    442,701
+S9   ``release_1_0.rst``               4      ``--release``   +0.988  0      +0.084  --        0    442,701
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -31,7 +33,8 @@ of the second review (findings R8 and R9); its slack figures are the flow's own,
 off. S5 rebuilt it bit-identically from a fresh clone and passed with ``record`` compared.
 S6 rebuilt it again from a fresh clone at commit 5bd4c77, with the new limits, the views at
 matching corners and the proof of the final netlist, and S7 ran sign-off's release bars on that
-build. Together they are release 1.0.
+build. S8 and S9 repeated them at commit af42ac9, which writes the GDS without dates, and are
+release 1.0.
 
 Runs without a layout:
 

@@ -1,4 +1,4 @@
-Timing of run S6 at commit 5bd4c77
+Timing of run S8 at commit af42ac9
 ==================================
 
 Sign-off gave PASS. The worst setup slack is 0.988 ns and the worst hold slack is 0.084 ns. The tables below come from the sign-off timing reports at the slow corner (slow_1p08V_125C) for setup and at the fast corner (fast_1p32V_m40C) for hold.

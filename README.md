@@ -19,17 +19,18 @@ is in `doc/dpd_placed.png` (`make picture`, same commit).*
 
 ## Release 1.0
 
-Release 1.0 is built from commit 5bd4c77. In a fresh clone at that commit,
-with an empty `build/` and `HOME`, one `make signoff` (run S6, 38 minutes)
+Release 1.0 is built from commit af42ac9. In a fresh clone at that commit,
+with an empty `build/` and `HOME`, one `make signoff` (run S8, 37 minutes)
 synthesized the block, laid it out to GDS, wrote every hand-off view, gave
 `SIGNOFF PASS` with 31 checks passed (`record` compared, the goal on
 `die_area_um2` met), and passed every own check: floorplan and scan targets,
 scan shift, four-state reset, the handshake crossing check, netlist latency,
 the proof of the final netlist against the RTL and the check of the views.
 `signoff run signoff/dpd.toml --release` then passed on that same build
-(run S7) with nothing open. `runs/manifest_S6.rst` lists each view with its
-size and SHA-256; `runs/release_1_0.rst` holds the record, and
-`runs/timing_S6.rst` names the worst paths and the interface margins.
+(run S9) with nothing open. `runs/manifest_S8.rst` lists each view with its
+size and SHA-256, and a rebuild gives the same files; `runs/release_1_0.rst`
+holds the record, and `runs/timing_S8.rst` names the worst paths and the
+interface margins.
 
 The chip receives the GDS, the abstract LEF, the final netlist, SPEF at
 maximum and minimum RC, timing models at the slow corner with maximum RC and
@@ -39,28 +40,28 @@ released design from a checkout of that commit.
 
 ## Targets and results
 
-Figures come from run S6 (`make signoff` at commit 5bd4c77) and the
+Figures come from run S8 (`make signoff` at commit af42ac9) and the
 project's own checks in the same run; *Runs* lists the runs and their
 records.
 
 | target | required | measured | run, commit | status |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks passed, `record` compared; `--release` passed with nothing open | S6, S7, 5bd4c77 | met |
-| clock at slow (1.08 V, 125 C) | 115 MHz, setup slack >= 0 in `func` and `shift` | +0.988 ns (`func`, slow) | S6, 5bd4c77 | met |
-| hold, every corner | >= 0 | +0.084 ns (fast) | S6, 5bd4c77 | met |
-| loop group `iir_loop`, slow, 5% OCV | >= 0 | +1.230 ns in sign-off; +1.101 ns in the flow's own report at maximum RC | S6, 5bd4c77 | met |
-| latency | one constant, at most 18 cycles | 10 cycles on the RTL (every bench run) and on the final netlist (three coefficient sets and the workload) | S6, 5bd4c77 | met |
-| throughput | 2 samples a cycle | 2.0 | S6, 5bd4c77 | met |
-| size | about 34,000 cells | 31,574 cells synthesized (30,742 without buffers and ties), 35,640 placed and routed (sign-off's count) | S6, 5bd4c77 | met, see below |
-| utilisation at RTL freeze | 52% | 52.01% at the floorplan (cells with scan, and SRAMs); 53.7% routed, with clock trees and repair | S6, 5bd4c77 | met |
-| outline | 1.4 : 1, no growth after freeze (goal `die_area_um2` at most 1,997,000 um2) | die 1,671.84 x 1,194.48 um (1,996,979 um2), core 1,650.72 x 1,179.36 um | S6, 5bd4c77 | met |
-| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | 0.048% on `VDD` (0.58 mV), 0.037% on `VSS` | S6, 5bd4c77 | met |
-| routing layers | signals Metal1 to Metal5, TopMetal2 free | router and floorplan checks clean; no global-route overflow | S6, 5bd4c77 | met |
-| DRC, LVS | no marker | none (kit deck with extra rules; SRAMs as black boxes) | S6, 5bd4c77 | met |
-| equivalence of the final netlist | proved, exit 0 | proved equal to the RTL, exit 0 in 23 s (1,405 compare points, scan held off); a copy with one gate changed fails, exit 1 | S6, 5bd4c77 | met |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | S6, 5bd4c77 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | S6, 5bd4c77 | met |
-| power (workload) | reported | 58.3 mW, of which the SRAMs 35.3 mW | S6, 5bd4c77 | -- |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 31 checks passed, `record` compared; `--release` passed with nothing open | S8, S9, af42ac9 | met |
+| clock at slow (1.08 V, 125 C) | 115 MHz, setup slack >= 0 in `func` and `shift` | +0.988 ns (`func`, slow) | S8, af42ac9 | met |
+| hold, every corner | >= 0 | +0.084 ns (fast) | S8, af42ac9 | met |
+| loop group `iir_loop`, slow, 5% OCV | >= 0 | +1.230 ns in sign-off; +1.101 ns in the flow's own report at maximum RC | S8, af42ac9 | met |
+| latency | one constant, at most 18 cycles | 10 cycles on the RTL (every bench run) and on the final netlist (three coefficient sets and the workload) | S8, af42ac9 | met |
+| throughput | 2 samples a cycle | 2.0 | S8, af42ac9 | met |
+| size | about 34,000 cells | 31,574 cells synthesized (30,742 without buffers and ties), 35,640 placed and routed (sign-off's count) | S8, af42ac9 | met, see below |
+| utilisation at RTL freeze | 52% | 52.01% at the floorplan (cells with scan, and SRAMs); 53.7% routed, with clock trees and repair | S8, af42ac9 | met |
+| outline | 1.4 : 1, no growth after freeze (goal `die_area_um2` at most 1,997,000 um2) | die 1,671.84 x 1,194.48 um (1,996,979 um2), core 1,650.72 x 1,179.36 um | S8, af42ac9 | met |
+| static IR drop | <= 3% per rail, fed at the chip's TopMetal2 crossings | 0.048% on `VDD` (0.58 mV), 0.037% on `VSS` | S8, af42ac9 | met |
+| routing layers | signals Metal1 to Metal5, TopMetal2 free | router and floorplan checks clean; no global-route overflow | S8, af42ac9 | met |
+| DRC, LVS | no marker | none (kit deck with extra rules; SRAMs as black boxes) | S8, af42ac9 | met |
+| equivalence of the final netlist | proved, exit 0 | proved equal to the RTL, exit 0 in 15 s (1,405 compare points, scan held off); a copy with one gate changed fails, exit 1 | S8, af42ac9 | met |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | S8, af42ac9 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | S8, af42ac9 | met |
+| power (workload) | reported | 58.3 mW, of which the SRAMs 35.3 mW | S8, af42ac9 | -- |
 
 The sign-off ceiling on cells (68,000) is twice the specification's planned
 34,000, because synthesis settings alone move the count by half, so the size
