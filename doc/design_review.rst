@@ -118,3 +118,46 @@ Two outcomes are stated but not tested: a clear of ``STATUS`` that the master
 holds through a ``presetn`` pulse, and an access to ``STATUS`` during a
 commit. Both follow from rules that release 1.0's runs ``apb_reset`` and
 ``r6`` test on the shadow registers.
+
+Review of the 125 MHz grade
+---------------------------
+
+The specification's section on the 125 MHz grade and the plan were reviewed
+before the grade's flow was changed, by a reviewer who had no part in the
+grade's plan and had only the requirements, that section and the plan. The
+reviewer recomputed every ``clk`` budget at 8.0 ns, the SRAM read at slow and
+the SRAM input hold at fast from the kit's Liberty, the loop with its scan
+flip-flop and derates, the DAC-side paths against the clock insertion, shift
+mode, ``pclk``, the exceptions, the drop at the higher power and the chip
+placing either grade in one slot. Every budget closed on the plan's figures.
+The faults below were in what the plan left unstated and in its arithmetic.
+
+=====  ========  =====================================================  ===========================================  ==========================================
+id     severity  failing case                                           fix                                          covered by
+=====  ========  =====================================================  ===========================================  ==========================================
+R20    serious   the DAC budgets count from the mean register clock     the specification states that the chip       routed clock reports of the grade (mean
+                 arrival (1.409 ns at slow); a chip that times the      balances ``clk`` against the block's         register insertion against release
+                 block from its ``clk`` pin sees ``dac_data`` at        insertion, which the timing models carry,    1.1's, at slow and fast); integration
+                 -0.468 ns at 8.0 ns, while release 1.1 still passed    and holds the grade's mean insertion         notes, section *Clocks and resets*
+                 (+0.227 ns), so one slot would not serve both grades   within 0.15 ns of release 1.1's
+R21    minor     the SRAM read formula used 6.90 ns of access (the      the formula is rewritten from the Liberty:   sign-off setup at slow, worst capture
+                 table's largest value is 6.86 ns, about 6.62 ns at a   6.62 ns (6.95 ns derated), scan setup        path from ``B_DOUT`` (grade record)
+                 capture flop), a plain flop's setup (0.1 ns against    0.32 ns, lead 0.748 ns, +1.20 ns; the
+                 0.32 ns for the scan flop) and did not add up          grade is held to the measured +0.771 ns
+R22    minor     pins copied from release 1.1's routed layout cannot    the pins are copied from release 1.0's       CI step ``ci-g125`` from a clean
+                 be had in CI, which stops at global placement, nor     floorplan, which release 1.1 kept; sign-off  checkout; sign-off ``frozen`` (ports,
+                 early in a clean build                                 holds them to release 1.1's routed layout    pins, pin order, outline)
+R23    minor     both grades hand off a cell ``dpd`` with equal         each grade's views sit in a folder and a     view check of the grade; manifest of
+                 abstracts, so the GDS of one and the models of the     manifest of their own, and the timing        the grade's views
+                 other pass the chip's timing unflagged                 models' library is named for the grade
+                                                                        (``dpd125_slow``, ``dpd125_fast``)
+R24    minor     wording: the plan's 0.695 ns subtraction is from       the specification quotes release 1.1's       --
+                 release 1.1's slacks (run S10), not release 1.0's,     slacks and places the long wire between
+                 and the specification put the history memories in     the SRAM capture registers and the final
+                 the middle of the channel, where the SRAMs sit in      sum
+                 the corners
+=====  ========  =====================================================  ===========================================  ==========================================
+
+The reviewer also noted that the kit's fast SRAM model is characterised at
+-55 C, against -40 C for the standard cells, so the fast corner's SRAM
+figures come from that model.

@@ -61,6 +61,24 @@ of them scan flip-flops in chain 3, and 63 nets were routed again. The
 interface's port timing is unchanged within a few picoseconds (*Port
 timing*).
 
+The 125 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The 125 MHz grade (release 1.2) carries release 1.1's function with ``clk``
+at 8.0 ns and is laid out anew. ``make grade`` writes its views, the same nine
+files with the same names, into ``build/g125/flow/views``. Take every view of
+one grade from its own folder and never mix them: the 115 MHz views (release
+1.1) come from ``build/eco/flow/views`` and the 125 MHz views from
+``build/g125/flow/views``. The netlist, parasitics and timing models of the
+two grades differ throughout. The cell name is ``dpd`` in both.
+
+Either grade takes the same slot. The outline, the signal pin shapes and
+layers, the pin order, the TopMetal1 supply straps and the allowed
+orientations are those of release 1.1, so one floorplan and one TopMetal2
+grid serve both, and the feed rows below hold for both. Only ``clk`` changes
+at the chip, to 125 MHz, and the clock insertion delay and port margins of
+the grade differ from those below.
+
 Outline, pins and layers
 ------------------------
 

@@ -498,6 +498,139 @@ The DAC-side paths had about 1.6 ns of slack at the slow corner in release
 1.0. The taps add one gate input each, a few femtofarads next to the tapped
 gates.
 
+The 125 MHz grade
+-----------------
+
+The 125 MHz grade runs ``clk`` at 8.0 ns, for a DAC clock of 1.0 GS/s divided
+by 8, so the stream is 250 MS/s. Its function is that of release 1.1, the
+released RTL with the clamp status change applied, and it is laid out anew
+from synthesis. Everything else in the requirements stays: the port delays in
+nanoseconds, the uncertainty (0.26 ns setup, 0.05 ns hold), the 5% derates,
+``pclk`` at 50 MHz, scan shift at 25 MHz on both clocks, the latency of 10
+cycles, two samples per clock, the cell ceiling and the 3% drop on each rail.
+
+The grade keeps release 1.1's outline, signal pin shapes, pin order and
+TopMetal1 supply straps, so that the chip can place either grade in the same
+slot and feed it from the same TopMetal2 grid. The pins are copied from
+release 1.0's floorplan, which release 1.1 kept, rather than placed again.
+Sign-off holds them to release 1.1's routed layout, and the straps follow
+from the same pitch and offset on the same die. The SRAMs stay in the corners
+of the core with their pin edges facing the channel, and the same SRAM clock
+branch and scan plan are used. Placement, the clock tree and repair are set
+for the shorter period where the worst paths ask for it, and the record of
+the grade's runs gives the reason for each change.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+Every ``clk`` budget loses 0.695 ns against release 1.1. The figures below
+are taken at the slow corner with the 0.26 ns setup uncertainty and the 5%
+derates. The last column subtracts 0.695 ns from release 1.1's sign-off slack
+(run S10), which is the margin that the released layout would have at 8.0 ns.
+
+=======================  ===============================  =========================  ==============
+path                     budget at 8.0 ns                 release 1.1 slack (ns)     less 0.695 ns
+=======================  ===============================  =========================  ==============
+loop (``iir_loop``)      8.0 ns, one cycle                +1.230                     +0.535
+``clk`` to ``clk``       8.0 ns                           +0.987 (history tap        +0.292
+                                                          commit to the reflection
+                                                          sum)
+SRAM read to capture     8.0 ns plus the SRAM lead        +1.466                     +0.771
+``in_data``,             8.0 - 3.9 = 4.1 ns inside        +2.581                     +1.886
+``in_valid``
+``dac_data``,            8.0 - 5.65 = 2.35 ns after       +1.636                     +0.941
+``dac_valid``            launch
+``dac_sync``             8.0 - 5.65 = 2.35 ns before      +1.584                     +0.889
+                         capture
+``pclk`` to ``clk``      8.0 ns maximum delay             +1.353                     +0.658
+and back
+scan ports in ``func``   25% of 8.0 = 2.0 ns              hold +0.084 (``scan_in``)  unchanged
+=======================  ===============================  =========================  ==============
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion delay of the ``clk`` tree (1.41 ns at slow in release 1.1) does not
+come out of the 2.35 ns at the DAC. What does is the output register's
+clock-to-output (about 0.4 ns at slow), the buffer and wire to the east pins,
+and the output register's clock arriving later than the mean. A register
+placed 500 um from its pin loses about 0.3 ns in wire and buffers. The output
+register and the ``dac_sync`` capture register must therefore sit next to the
+east pins. The long wire then lies before the output register, on the path
+from the reflection taps (fed by the capture registers at the four SRAMs' pin
+edges) through the final sum, which is the ``clk`` path with the least margin.
+
+Counting from the mean arrival assumes that the chip's clock tree reaches the
+block's ``clk`` pin early by the block's insertion delay, so that the block's
+registers and the DAC's retiming front end see the same edge. The timing
+models carry the insertion in every clock-to-output and setup arc, and
+*Goldeneye-DPD integration notes*, section *Clocks and resets*, asks the chip
+to balance against it. So that one chip tree serves either grade, the grade's
+mean register insertion must stay within 0.15 ns of release 1.1's (1.409 ns at
+slow with maximum RC, 0.588 ns at fast with minimum RC). A difference of that
+size moves the DAC margins by the same amount and is covered by them.
+
+The loop keeps its structure: the state register (a scan flip-flop, whose
+input multiplexer adds about 0.2 ns of setup against a plain flip-flop), the
+12-by-24 product merged with the three-input add, and the state's fanout tree,
+with 5% late derate on every cell and wire. At release 1.1 it uses 7.2 ns of
+the 8.695 ns, which leaves +0.54 ns at 8.0 ns before any gain from a
+synthesis for the shorter period.
+
+SRAM read and hold at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read data is captured by scan flip-flops just outside each SRAM's halo,
+with no logic in between. At the slow corner the SRAM's ``B_CLK`` to
+``B_DOUT`` delay spans 6.56 to 6.86 ns over its table and is about 6.62 ns at a
+capture flip-flop's load and a sharp clock edge, 6.95 ns with the 5% late
+derate. The scan flip-flop's setup is 0.32 ns. The SRAM clock pins are reached
+about 0.9 ns before the capture flip-flops (1.342 ns early-derated to 1.275,
+against 0.502 ns late-derated to 0.527), which lengthens the read cycle by
+0.748 ns:
+
+.. code-block:: text
+
+   slack = 8.0 + lead (0.748) - access (6.95) - setup (0.32)
+           - uncertainty (0.26) - wire (about 0.02)
+         = about +1.20 ns
+
+The worst read in release 1.1's sign-off, at the capture flip-flop with the
+longest wire, leaves +1.466 ns at 8.695 ns, so +0.771 ns at 8.0 ns, and that
+figure is the one to hold the grade to. The lead must not shrink in the grade. The SRAM input hold does not
+depend on the period: at the slow corner the address and write data need 0.91
+to 1.01 ns of hold (up to 1.38 ns at a slow clock edge), and about 0.4 ns at
+the fast corner, against a clock-to-output of 0.13 to 0.32 ns and a lead of
+0.9 ns (slow) and 0.37 ns (fast). Delay cells on the SRAM inputs close the
+rest, as in release 1.1, where the worst hold at fast is +0.084 ns.
+
+Exceptions at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints of the grade are the ``func`` constraints with the period set
+to 8.0 ns, and the ``shift`` constraints unchanged. Every bound that follows
+the period follows it:
+
+* The bound on every path between ``clk`` and ``pclk`` is one ``clk`` period,
+  8.0 ns. Each such path ends at a synchroniser or at a register that is
+  loaded only after a synchroniser has passed the request or acknowledge,
+  which takes at least two edges of the receiving clock after the data is
+  written (16 ns on ``clk`` and 40 ns on ``pclk``), so one ``clk`` period is
+  still a safe bound.
+* The bound on ``rst_n`` is one ``clk`` period and on ``presetn`` one
+  ``pclk`` period, because each is released through a two-flop synchroniser
+  whose first stage may take it at any edge.
+* The case analysis on ``scan_en`` and ``test_mode`` and the hold exceptions
+  on the asynchronous resets do not depend on the period.
+
+Power, drop and slot
+~~~~~~~~~~~~~~~~~~~~
+
+Power scales with the clock. Release 1.1's workload power of 58.3 mW at 115
+MHz gives about 63 mW at 125 MHz, and its 0.048% static drop about 0.052%,
+against 3%. The chip feeds the grade exactly as release 1.1, at the crossings
+of its TopMetal2 straps with the block's TopMetal1 straps (*Goldeneye-DPD
+integration notes*, section *Supply*), in any of the four allowed
+orientations.
+
 Units
 -----
 
