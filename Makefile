@@ -1,5 +1,26 @@
 # Goldeneye-DPD build
 
+# The 125 MHz grade
+# FLOW_VARIANT=g125 builds release 1.1's function with clk at 8.0 ns, from
+# synthesis on, in a folder of its own. Its sources are the patched copy that
+# make eco-source writes, and its constraints are the functional ones with
+# the period given by CLK_PERIOD_NS. Set before the includes, because their
+# rules name these folders.
+GRADE_DIR = build/g125
+GRADE_PERIOD = 8.0
+ifeq ($(FLOW_VARIANT),g125)
+FLOW_DIR = $(GRADE_DIR)/flow
+SYNTH_DIR = $(GRADE_DIR)/synth
+DESIGN_JSON = $(GRADE_DIR)/design.json
+SIM_DIR = $(GRADE_DIR)/sim
+BENCH_PERIOD_NS = $(GRADE_PERIOD)
+GRADE_SETTINGS = flow/grade_g125.tcl
+ROUTED_PICTURE = doc/dpd125_routed.png
+export CLK_PERIOD_NS = $(GRADE_PERIOD)
+export FLOW_GRADE = g125
+export PIN_SOURCE_DEF = build/flow/1_floorplan.def
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 
@@ -18,7 +39,7 @@ FLOW_DIR ?= build/flow
 FLOW_INPUT ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_HOOKS ?= tools/hooks
-FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(GRADE_SETTINGS)
 PNR_RUN = env FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_INPUT) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
     $(PNR) -threads $(THREADS) -no_splash -exit
 PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
@@ -53,7 +74,7 @@ place: $(FLOW_DIR)/6_detail_place.odb timing
 timing: $(FLOW_DIR)/reports/timing_summary.rpt
 	@cat $<
 
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUT) $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_INPUT) $(FLOW_COMMON) $(PIN_SOURCE_DEF) FORCE
 	$(call run-stage,1_floorplan,flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) FORCE
@@ -244,11 +265,13 @@ $(VIEW_DIR)/dpd_%.lib: flow/views.tcl $(FLOW_DIR)/final.odb $(FLOW_SDC)
 	$(call run-report,views_$*,flow/views.tcl,VIEW_CORNER=$*)
 
 # Draw the routed layout
+ROUTED_PICTURE ?= doc/dpd_routed.png
+
 picture-routed: $(FLOW_DIR)/final.odb
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/dpd_routed.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/picture_routed.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
-	MAGICK_THREAD_LIMIT=$(THREADS) magick $(FLOW_DIR)/dpd_routed.png -colors 32 PNG8:doc/dpd_routed.png
-	@ls -l doc/dpd_routed.png
+	MAGICK_THREAD_LIMIT=$(THREADS) magick $(FLOW_DIR)/dpd_routed.png -colors 32 PNG8:$(ROUTED_PICTURE)
+	@ls -l $(ROUTED_PICTURE)
 
 # Rebuild from synthesis to GDS and sign off, then run the project's own checks
 # The own checks run whatever the verdict, and make fails if either failed.
@@ -257,24 +280,37 @@ picture-routed: $(FLOW_DIR)/final.odb
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff power-sources own-checks views-check
+.PHONY: signoff power-sources grade-power-sources own-checks views-check
 
-signoff: synth views final clock-reports routed-clock-reports power-sources eco
-	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs
+signoff: synth views final clock-reports routed-clock-reports power-sources eco grade
+	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs $(GRADE_FLOW)/logs
 	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
 	$(SIGNOFF) run signoff/dpd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_FLOW)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks-eco; echo $$? > $(ECO_FLOW)/logs/own_checks.status
+	$(SIGNOFF) run signoff/dpd125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(GRADE_FLOW)/logs/signoff.status
+	$(MAKE) --no-print-directory own-checks-g125; echo $$? > $(GRADE_FLOW)/logs/own_checks.status
 	@echo "signoff: release 1.0 sign-off exit $$(cat $(FLOW_DIR)/logs/signoff.status), own checks exit $$(cat $(FLOW_DIR)/logs/own_checks.status)"
 	@echo "signoff: release 1.1 sign-off exit $$(cat $(ECO_FLOW)/logs/signoff.status), own checks exit $$(cat $(ECO_FLOW)/logs/own_checks.status)"
-	@test $$(cat $(FLOW_DIR)/logs/signoff.status) -eq 0 && test $$(cat $(FLOW_DIR)/logs/own_checks.status) -eq 0 \
-	    && test $$(cat $(ECO_FLOW)/logs/signoff.status) -eq 0 && test $$(cat $(ECO_FLOW)/logs/own_checks.status) -eq 0
+	@echo "signoff: release 1.2 sign-off exit $$(cat $(GRADE_FLOW)/logs/signoff.status), own checks exit $$(cat $(GRADE_FLOW)/logs/own_checks.status)"
+	@for status in $(FLOW_DIR)/logs/signoff.status $(FLOW_DIR)/logs/own_checks.status $(ECO_FLOW)/logs/signoff.status \
+	    $(ECO_FLOW)/logs/own_checks.status $(GRADE_FLOW)/logs/signoff.status $(GRADE_FLOW)/logs/own_checks.status; do \
+	    test $$(cat $$status) -eq 0 || exit 1; \
+	done
 
 # Feed points at the chip's TopMetal2 crossings, for the drop analysis
 power-sources: $(FLOW_DIR)/final.odb
 	python3 scripts/power_sources.py $(FLOW_DIR)/final.def signoff/dpd.power.toml
 	@git diff --quiet -- signoff/dpd.power.toml 2>/dev/null \
 	    || echo "power-sources: signoff/dpd.power.toml differs from the committed one; commit it with this layout"
+
+# The grade must be fed exactly as release 1.0 and 1.1, so its feed points
+# must equal the committed ones
+grade-power-sources: $(FLOW_DIR)/final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/final.def $(FLOW_DIR)/power.toml
+	@cmp -s $(FLOW_DIR)/power.toml signoff/dpd.power.toml \
+	    || { echo "grade-power-sources: FAIL, the feed points of $(FLOW_DIR)/final.def differ from signoff/dpd.power.toml"; exit 1; }
+	@echo "grade-power-sources: the feed points equal signoff/dpd.power.toml"
 
 own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
 	$(MAKE) --no-print-directory check-floorplan
@@ -332,6 +368,37 @@ own-checks-eco:
 	    EQ_FAULT_DIR=$(ECO_DIR)/eq_fault TAMPER_INSTANCE=eco_cell_read_00c
 	$(ECO_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd-eco
 	@head -n 1 $(ECO_FLOW)/reports/final_func_slow_iir_loop.rpt
+
+# Release 1.2: the 125 MHz grade
+# The grade takes the patched copy's sources with the period set to 8.0 ns.
+# Its pins are copied from release 1.0's floorplan, which release 1.1 kept, and
+# sign-off holds them to release 1.1's routed layout. Every stage from
+# synthesis on runs with FLOW_VARIANT=g125 in the grade's own folder.
+GRADE_FLOW = $(GRADE_DIR)/flow
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=g125
+GRADE_NETLIST = $(abspath $(GRADE_FLOW)/final.v)
+GRADE_SIM = build/sim_g125
+
+.PHONY: grade-source grade own-checks-g125
+
+grade-source: eco-source
+	python3 scripts/grade_design.py $(ECO_DIR)/design.json $(GRADE_DIR)/design.json --clock clk --period $(GRADE_PERIOD)
+
+grade: grade-source build/flow/1_floorplan.odb
+	$(GRADE_MAKE) synth views final clock-reports routed-clock-reports grade-power-sources
+
+own-checks-g125:
+	$(GRADE_MAKE) check-floorplan
+	$(GRADE_MAKE) feed-trial
+	$(GRADE_MAKE) scan-shift NETLIST=$(GRADE_FLOW)/final.v
+	$(GRADE_MAKE) scan-shift-fault NETLIST=$(GRADE_FLOW)/final.v
+	$(SOURCE_MAKE) xprop NETLIST=$(GRADE_NETLIST) SIM_DIR=$(GRADE_SIM)
+	$(SOURCE_MAKE) crossing SIM_DIR=$(GRADE_SIM)
+	$(SOURCE_MAKE) netlist-latency NETLIST=$(GRADE_NETLIST) SIM_DIR=$(GRADE_SIM) BENCH_PERIOD_NS=$(GRADE_PERIOD)
+	$(GRADE_MAKE) equivalence NETLIST=$(GRADE_FLOW)/final.v EQ_DIR=$(GRADE_DIR)/eq_final
+	$(GRADE_MAKE) equivalence-fault NETLIST=$(GRADE_FLOW)/final.v EQ_FAULT_DIR=$(GRADE_DIR)/eq_fault
+	$(GRADE_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd125
+	@head -n 1 $(GRADE_FLOW)/reports/final_func_slow_iir_loop.rpt
 
 # Density of the block's layers, with the kit's density deck
 # The block carries no fill, so the deck reports violations; this target
@@ -397,9 +464,9 @@ SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco
+.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125
 
-ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco
+ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -420,6 +487,15 @@ ci-early: $(FLOW_DIR)/6_detail_place.odb
 # Apply the release 1.1 patch, and run the ECO configuration's function checks on the patched copy
 ci-eco: eco-source
 	$(SIGNOFF) run signoff/dpd_eco.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco
+
+# The grade's lock and design checks, its flow through legal placement with
+# its checks, the equivalence of its placed netlist with the patched RTL, and
+# its early sign-off.
+ci-g125: grade-source build/flow/1_floorplan.odb
+	$(SIGNOFF) run signoff/dpd125.toml -j $(THREADS) --only lock,design --out $(CI_DIR)/g125
+	$(GRADE_MAKE) ci-flow
+	$(GRADE_MAKE) equivalence NETLIST=$(GRADE_FLOW)/6_detail_place.v EQ_DIR=$(CI_DIR)/g125_eq
+	$(SIGNOFF) run signoff/dpd125.toml -j $(THREADS) --early $(GRADE_FLOW)/6_detail_place.def --out $(CI_DIR)/g125_early
 
 ci-scan: $(FLOW_DIR)/6_detail_place.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/6_detail_place.v

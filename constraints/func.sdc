@@ -1,7 +1,11 @@
 # Functional mode
 
 # Clocks
+# The 125 MHz grade sets CLK_PERIOD_NS, and every budget below follows the period.
 set clk_period 8.695
+if {[info exists ::env(CLK_PERIOD_NS)]} {
+    set clk_period $::env(CLK_PERIOD_NS)
+}
 set pclk_period 20.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]

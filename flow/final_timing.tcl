@@ -63,4 +63,22 @@ if {[llength [find_timing_paths -path_group iir_loop -path_delay max]]} {
     report_checks -path_group iir_loop -path_delay max -format full_clock_expanded \
         -fields {slew capacitance fanout} >> $reports/${name}_iir_loop.rpt
 }
+# Report the worst slack at each data interface
+set ports [open $reports/${name}_ports.rpt w]
+foreach {interface direction patterns} {
+    samples in {in_data* in_valid}
+    dac_sync in {dac_sync}
+    dac_data out {dac_data* dac_valid}
+} {
+    set line [format "%-6s %-4s %-9s" $mode $corner $interface]
+    foreach delay {max min} {
+        set option [expr {$direction eq "in" ? "-from" : "-to"}]
+        set paths [find_timing_paths $option [get_ports $patterns] -path_delay $delay]
+        set slack [expr {[llength $paths] ? [format "%7.3f ns" [get_property [lindex $paths 0] slack]] : "   none"}]
+        append line [format "  %s %s" [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    }
+    report_line $ports $line
+}
+close $ports
+
 puts "final timing: wrote $reports/$name.rpt"

@@ -2,6 +2,48 @@
 
 source [file join [file dirname [info script]] common.tcl]
 file mkdir $build_dir/reports
+
+# Copy every signal pin's shape and layer from a routed DEF
+# Another grade of the block must take the same slot, so its pins are taken
+# from the released layout instead of being placed again.
+proc copy_pins {def_file report} {
+    set lines [split [read [set channel [open $def_file]]] "\n"]
+    close $channel
+    set units 1000.0
+    set inside 0
+    set name ""
+    set count 0
+    foreach line $lines {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> value]} {
+            set units [expr {double($value)}]
+        } elseif {[regexp {^PINS } $line]} {
+            set inside 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {!$inside} {
+            continue
+        } elseif {[regexp {^\s*- (\S+) \+ NET} $line -> pin]} {
+            set name [expr {[string match "*+ SPECIAL*" $line] ? "" : $pin}]
+        } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set shape [list $layer $x1 $y1 $x2 $y2]
+        } elseif {$name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+            if {$orient ne "N"} {
+                error "copy_pins: pin $name in $def_file has orientation $orient"
+            }
+            lassign $shape layer x1 y1 x2 y2
+            set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]]
+            set size [list [expr {($x2 - $x1) / $units}] [expr {($y2 - $y1) / $units}]]
+            place_pin -pin_name $name -layer $layer -location $centre -pin_size $size -placed_status
+            incr count
+            set name ""
+        }
+    }
+    set ports [llength [get_ports *]]
+    report_line $report "copied $count signal pins of $ports ports from $def_file"
+    if {$count != $ports} {
+        error "copy_pins: $def_file gives $count signal pins for $ports ports"
+    }
+}
 set report [open $build_dir/reports/floorplan.rpt w]
 
 # Read views and netlist
@@ -140,7 +182,11 @@ foreach port [get_ports *] {
         error "floorplan: port [get_full_name $port] has no edge"
     }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_source_def eq ""} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    copy_pins $pin_source_def $report
+}
 
 close $report
 save_stage 1_floorplan

@@ -45,6 +45,8 @@ set pin_edges {
 }
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+# A layout whose signal pins are copied rather than placed anew, if any
+set pin_source_def ""
 
 # Tracks on the cell grid, in um
 set tracks {
@@ -94,6 +96,13 @@ set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density 0.62
 set place_timing_driven 1
+# Edges whose port registers are fixed next to their pins, and their distance
+# from the core's edge in um
+set port_register_edges {}
+set port_register_inset 20.0
+
+# Library name of the timing models, which tells the grades apart
+set view_library dpd
 
 # Views at the fast corner
 set fast_lib_files [list \
@@ -139,3 +148,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO on extracted wires
 set eco_setup_margin 0.02
 set eco_hold_margin 0.05
+
+# Settings of a grade, which replace those above
+if {[info exists ::env(FLOW_GRADE)]} {
+    source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}

@@ -33,7 +33,7 @@ read_sdc $undriven
 read_spef $build_dir/final_[dict get $corner_rc $corner].spef
 
 # Write the timing model
-write_timing_model -library_name dpd_$corner -cell_name dpd $view_dir/dpd_$corner.lib
+write_timing_model -library_name ${view_library}_$corner -cell_name $design $view_dir/dpd_$corner.lib
 puts "views: wrote $view_dir/dpd_$corner.lib"
 
 # Write the router's abstract once
