@@ -390,6 +390,8 @@ grade: grade-source build/flow/1_floorplan.odb
 own-checks-g125:
 	$(GRADE_MAKE) check-floorplan
 	$(GRADE_MAKE) feed-trial
+	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(GRADE_FLOW)/views/dpd.lef
+	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(GRADE_FLOW)/views/dpd.lef --self-test
 	$(GRADE_MAKE) scan-shift NETLIST=$(GRADE_FLOW)/final.v
 	$(GRADE_MAKE) scan-shift-fault NETLIST=$(GRADE_FLOW)/final.v
 	$(SOURCE_MAKE) xprop NETLIST=$(GRADE_NETLIST) SIM_DIR=$(GRADE_SIM)

@@ -29,3 +29,18 @@ dpd-eco,setup_slack_ns,0.986998
 dpd-eco,synth_cells,31559
 dpd-eco,timed_endpoints,12660
 dpd-eco,wire_length_um,1.3836e+06
+dpd125,bench_latency_cycles,10
+dpd125,bench_samples_per_cycle,2
+dpd125,cell_area_um2,446647
+dpd125,core_area_um2,1.94679e+06
+dpd125,die_area_um2,1.99698e+06
+dpd125,excepted_endpoints,5378
+dpd125,exceptions,20
+dpd125,hold_slack_ns,0.068709
+dpd125,max_delays_ns,68
+dpd125,period_ns,8
+dpd125,power_mw,62.8187
+dpd125,setup_slack_ns,0.821196
+dpd125,synth_cells,31862
+dpd125,timed_endpoints,12660
+dpd125,wire_length_um,1.36845e+06

@@ -593,9 +593,11 @@ def check_facts(report, name, views):
     if not read:
         report.fail(name, "report.json names no DEF among the inputs that sign-off read")
         return
-    if inputs[read[0]] != digest.hexdigest():
+    # A frozen configuration also reads the layout it started from, so look for this DEF among them
+    timed = [path for path in read if inputs[path] == digest.hexdigest()]
+    if not timed:
         report.fail(name, "%s is not the DEF that sign-off timed (%s), so its port timing belongs to another layout"
-                    % (views.def_path, read[0]))
+                    % (views.def_path, ", ".join(read)))
         return
     report.ok(name, "sign-off verdict %s on this DEF (sha256 %s...)" % (verdict.get("verdict"), digest.hexdigest()[:12]))
 
@@ -1087,7 +1089,12 @@ def check_figures(report, name, views, corner):
     def output_early(port, delays):
         return facts["output_hold"][port][0] + latency - delays["min"][1] + hold_margin
 
-    compare("in_data setup", setup_ports, "setup_rising", input_setup, max)
+    # Where no in_data bit has its own worst setup path, in_valid (same budget and edge) stands in
+    if setup_ports:
+        compare("in_data setup", setup_ports, "setup_rising", input_setup, max)
+    else:
+        report.note("in_data setup: no bit has its own worst path in sign-off, so in_valid is compared instead")
+        compare("in_valid setup", exact(facts["setup"], ["in_valid"]), "setup_rising", input_setup, max)
     compare("in_data hold", hold_ports, "hold_rising", input_hold, max)
     compare("dac_sync setup", exact(facts["setup"], ["dac_sync"]), "setup_rising", input_setup, max)
     compare("dac_sync hold", exact(facts["hold"], ["dac_sync"]), "hold_rising", input_hold, max)

@@ -23,14 +23,9 @@ def main():
     clocks[0]["period_ns"] = args.period
     clocks[0]["target_ns"] = args.period
 
-    # Run the bench at the grade's period
-    plusarg = f"+period_ns={args.period}"
-    runs = design["bench"]["plusargs"]
-    design["bench"]["plusargs"] = [run if plusarg in run else f"{run} {plusarg}" for run in runs]
-
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"grade design: wrote {args.output}, {args.clock} at {args.period} ns, {len(runs)} bench runs")
+    print(f"grade design: wrote {args.output}, {args.clock} at {args.period} ns")
 
 
 if __name__ == "__main__":

@@ -72,6 +72,7 @@ names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "
 reason = "no register is wider than 12 bits, and COMMIT takes any write, so write data bits 31:12 are never read"
 
 # Deliberate bench faults of release 1.1, planted in the patched copy
+# Sign-off runs the bench at the first clock's period, 8.0 ns here.
 # Release 1.0's faults, at the ports of dut
 [[fault]]
 patch = "build/eco/faults/latency_plus_one.patch"
