@@ -169,8 +169,8 @@ Clocks and resets
 ===========  =================================================================
 port         what the chip must provide
 ===========  =================================================================
-``clk``      115 MHz, divided from the DAC clock; the block's data ports are
-             timed against it
+``clk``      115 MHz (125 MHz for the 125 MHz grade), divided from the DAC
+             clock; the block's data ports are timed against it
 ``pclk``     50 MHz APB clock, asynchronous to ``clk``
 ``rst_n``    asynchronous, active low; released through a synchroniser inside
 ``presetn``  asynchronous, active low; released through a synchroniser inside
@@ -200,6 +200,14 @@ The SRAM clock pins lead the registers on purpose, by 0.91 ns at slow, so
 that the SRAM input hold is met with few delay cells. The chip's tree must
 balance its own ``clk`` sinks against 1.409 ns at slow and 0.588 ns at fast;
 the timing models already carry these delays in their arcs.
+
+In the 125 MHz grade (run S13) the registers are reached at 1.281 to 1.417
+ns, mean 1.362, at slow and 0.531 to 0.580 ns, mean 0.562, at fast, the SRAM
+clock pins at 0.502 to 0.504 ns and 0.219 ns, and ``pclk``'s registers at a
+mean of 0.434 and 0.179 ns. Its register mean is 0.047 ns (slow) and 0.026
+ns (fast) earlier than release 1.1's, within the 0.15 ns that the
+specification allows, so a chip tree balanced for either grade serves the
+other, and the difference shifts the DAC margins below by the same amount.
 
 The latency from ``in_data`` to ``dac_data`` is exactly 10 ``clk`` cycles for
 every coefficient setting. The chip aligns flux pulses to drive pulses by
@@ -247,6 +255,25 @@ APB outputs              +10.342 ns      +0.191 ns         ``pslverr``, ``pready
 =======================  ==============  ================  ============================
 
 ``pwdata[31:12]`` reach no register and are not timed.
+
+The 125 MHz grade (run S13, ``clk`` at 8.0 ns, the same budgets in
+nanoseconds) leaves these margins:
+
+=======================  ==============  ================  ============================
+ports                    setup, slow     hold, fast        worst port (setup, hold)
+=======================  ==============  ================  ============================
+``in_data``,             +2.296 ns       +0.072 ns         ``in_valid``, ``in_data[1]``
+``in_valid``
+``dac_sync``             +1.216 ns       +0.129 ns         ``dac_sync``
+``dac_data``,            +1.397 ns       +0.137 ns         ``dac_data[13]``,
+``dac_valid``                                              ``dac_data[14]``
+APB inputs               +10.015 ns      +0.099 ns         ``psel``, ``paddr[11]``
+APB outputs              +10.348 ns      +0.192 ns         ``pslverr``, ``pready``
+=======================  ==============  ================  ============================
+
+The grade's fast timing model gives ``in_data`` up to 0.1 ns less hold than
+sign-off's own timing of the same layout (*Runs*, record of release 1.2), so
+keep 0.1 ns of hold margin over that model at ``in_data``.
 
 Metal fill and density
 ----------------------

@@ -24,6 +24,9 @@ U1   ``eco_status.rst``                4      GDS (ECO)       +0.891  0      +0.
 S10  ``eco_status.rst``                4      sign-off, PASS  +0.987  0      +0.084  --        0    443,033
 S11  ``eco_status.rst``                4      sign-off, PASS  +0.987  0      +0.084  --        0    443,033
 S12  ``eco_status.rst``                4      ``--release``   +0.987  0      +0.084  --        0    443,033
+G1   ``grade_125.rst``                 4      GDS (125 MHz)   +0.677  0      +0.077  0         0    --
+G2   ``grade_125.rst``                 4      GDS (125 MHz)   +0.758  0      +0.077  0         0    446,647
+S13  ``grade_125.rst``                 4      sign-off, FAIL  +0.821  0      +0.069  --        0    446,647
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -43,6 +46,10 @@ U1 is the release 1.1 ECO on L3's database, with the flow's own slack; S10 signe
 its own configuration and recorded its figures. S11 rebuilt release 1.0 and the ECO from a fresh
 clone at commit d5c505b and signed off both (release 1.0's figures as in S8), and S12 ran the
 release bars on the ECO; they are release 1.1.
+G1 and G2 are the 125 MHz grade's layouts from its own synthesis at 8.0 ns, with the flow's own
+slack; G2 fixes the east port registers next to their pins. S13 signed off G2 at 8.0 ns: every
+layout check passed, and the checks that run the testbench failed on one case of the locked
+testbench at that period, which ``signoff/pending`` lists.
 
 Runs without a layout:
 
@@ -61,6 +68,8 @@ F1        ``release_1_0.rst``               chip-level supply feed of a placed c
                                             orientations; fails off the rule's phase
 F2        ``abstract_pins.rst``             the same trial on the abstract with pins and supply
                                             straps opened; 176 vias per net, as in F1
+F3        ``grade_125.rst``                 the same trial on the 125 MHz grade's abstract; 176 vias
+                                            per net at the signed-off rows in all four orientations
 E1        ``rc_corners.rst``                extraction rules for the RC corners; the kit's derived
                                             maximum and minimum rules give 2.2 to 2.7 times the
                                             nominal capacitance and were not taken

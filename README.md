@@ -73,6 +73,54 @@ manifest of the ECO's views.
 | static IR drop | <= 3% | 0.048% | 0.048% | met |
 | power (workload) | reported | 58.3 mW | 58.3 mW | -- |
 
+## Release 1.2: the 125 MHz grade
+
+Release 1.2 is a second grade of release 1.1: the same function (the released
+RTL with `eco/status.patch` applied) with `clk` at 125 MHz (8.0 ns), for a
+DAC clock of 1.0 GS/s divided by 8. It is laid out anew from synthesis in
+release 1.1's slot, with the same outline, signal pins, pin order and
+TopMetal1 supply straps, so the chip can place either grade in one slot and
+feed it the same way. `make grade` builds it in `build/g125` and
+`signoff/dpd125.toml` signs it off, with the grade's locked limits and a
+`[frozen]` table on release 1.1's routed layout. The layout differs from
+release 1.0's flow in one setting: the DAC-side port registers are fixed next
+to the east pins, because the DAC budget is 2.35 ns (run G2).
+`runs/grade_125.rst` holds the record.
+
+**The grade is not signed off.** Its layout passes every sign-off check at
+8.0 ns, but the locked testbench fails one round of `core_reset` at that
+period: it raises `rst_n` 0.4 ns before a clock edge, after its own sample
+point, so its reference expects the stream one edge later than the RTL, which
+follows the specification. The testbench is locked for the grade, so the
+case is a listed miss in `signoff/pending`, together with what it stops
+(coverage, mutants, the same case at gate level, two faults whose named run
+it is) and the view check's fast `in_data` hold comparison, which is 2 ps
+outside its tolerance. Sign-off therefore reports the grade as open, not
+passed.
+
+![Routed layout of the 125 MHz grade](doc/dpd125_routed.png)
+
+*The grade's routed block (run G2, `make picture-routed FLOW_VARIANT=g125`
+at commit d8c1895), with the port registers of the east edge next to their
+pins.*
+
+| target | required | release 1.1 (S10, S11), 115 MHz | 125 MHz grade (S13) | status |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | pass, 31 checks | layout checks pass (26); bench, gatesim, coverage, mutants and faults fail on one testbench case | open, listed |
+| clock at slow, setup | >= 0 | +0.987 ns | +0.821 ns | met |
+| hold, every corner | >= 0 | +0.084 ns | +0.069 ns | met |
+| loop group `iir_loop`, slow | >= 0 | +1.230 ns | +0.943 ns | met |
+| `in_data`, `in_valid` (3.9 ns) | >= 0 | +2.581 ns | +2.296 ns | met |
+| `dac_data`, `dac_valid` (5.65 ns) | >= 0 | +1.636 ns | +1.397 ns | met |
+| `dac_sync` (5.65 ns) | >= 0 | +1.584 ns | +1.216 ns | met |
+| frozen: ports, pins, pin order, outline | release 1.1's | -- | 0 changes; feed points and abstract equal | met |
+| latency on the final netlist | 10 cycles, three coefficient sets and the workload | 10 | 10 at 8.0 ns | met |
+| equivalence of the final netlist | proved, exit 0 | two steps | patched RTL, one job, exit 0 in 22 s | met |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5/99.4%; 29/30, 15/20 | not measured (the bench fails `core_reset` at 8.0 ns) | open, listed |
+| static IR drop | <= 3% | 0.048% | 0.055% | met |
+| cells (synthesized, sign-off's count) | about 34,000 | 31,559 | 31,862 | met |
+| power (workload, typical) | reported | 58.3 mW | 62.8 mW | -- |
+
 ## Targets and results
 
 Figures come from run S8 (`make signoff` at commit af42ac9) and the
@@ -117,9 +165,25 @@ register has no reset. The outline did not change.
 Closed: the specification, model, RTL and testbench with mutants and
 coverage in CI; the floorplan, scan, clock trees, routing and GDS; timing in
 both modes at the slow, typical and fast corners; the proof of the final
-netlist; the hand-off views at matching corners. Nothing is on the sign-off
-pending list. Open: six surviving mutants that no port shows (listed with
-their reasons in *Goldeneye-DPD testbench*, section *Surviving mutants*).
+netlist; the hand-off views at matching corners. Nothing of release 1.0 or
+1.1 is on the sign-off pending list. Open: six surviving mutants that no port
+shows (listed with their reasons in *Goldeneye-DPD testbench*, section
+*Surviving mutants*).
+
+The 125 MHz grade (release 1.2) leaves these open, each a row of
+`signoff/pending`:
+
+- The locked testbench's `core_reset` run fails at 8.0 ns in its third round
+  (its own `rst_n` sample point, as above), so bench, gate-level simulation,
+  coverage, mutants and the faults `first_word_lost` and
+  `status_kept_by_core_reset` do not pass on the grade. A testbench that
+  sampled `rst_n` at the clock edge, or scaled its release offsets with the
+  period, would close them; the RTL needs no change.
+- The grade's fast timing model gives `in_data` up to 0.101 ns less hold than
+  sign-off's timing of the same layout, 2 ps outside the view check's
+  tolerance, because sign-off's extraction puts the fast clock tree later
+  than the flow's. The integration notes ask the chip for 0.1 ns of hold
+  margin there.
 
 Release 1.1 leaves these open:
 
@@ -161,7 +225,7 @@ Not checked by any run:
 | [Goldeneye-DPD specification](doc/plan.rst) | function, formats, pipeline, floorplan, clocks, RTL freeze |
 | [Goldeneye-DPD interface](doc/interface.rst) | ports, register map, colliding requests, resets |
 | [Goldeneye-DPD integration notes](doc/integration.rst) | what the chip needs: views, supply feed, clocks, port budgets |
-| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R19 and the tests that cover them |
+| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R24 and the tests that cover them |
 | [Goldeneye-DPD testbench](tb/README.rst) | the testbench's runs, its deliberate faults and surviving mutants |
 | [Runs](runs/runs.rst) | table of runs, with a record of each |
 | [Tools](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
@@ -175,13 +239,14 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, and the release 1.1 patch applied with the ECO configuration's lock, design and bench checks |
+| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock and design checks, its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow (maximum RC) and fast (minimum RC), netlist, SPEF at maximum and minimum RC, SDC; checks the abstract against the layout |
 | `make eco` | release 1.1: the patched copy, its synthesis (the reference netlist), the ECO stage on release 1.0's routed database, final files, GDS and views in `build/eco/flow` |
-| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0 and the release 1.1 ECO, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make grade` | release 1.2, the 125 MHz grade: the patched copy synthesized for 8.0 ns and laid out in `build/g125/flow` with release 1.1's pins, then final files, GDS, views and the check that its feed points are release 1.1's; add `FLOW_VARIANT=g125` to any layout target to run it on the grade |
+| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO and the 125 MHz grade, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
 | `make feed-trial` | places a copy from the abstract in each allowed orientation and checks that a chip-level TopMetal2 grid joins it at the signed-off feed rows |
 | `make density-report` | the kit's density deck on the GDS, for the chip's fill step (the block carries no fill, so the deck's violations are expected) |
 | `make timing-record manifest RUN=... COMMIT=...` | after a sign-off run: its worst paths and interface margins, and the views' manifest, into `runs/` |
