@@ -135,25 +135,25 @@ The faults below were in what the plan left unstated and in its arithmetic.
 =====  ========  =====================================================  ===========================================  ==========================================
 id     severity  failing case                                           fix                                          covered by
 =====  ========  =====================================================  ===========================================  ==========================================
-R20    serious   the DAC budgets count from the mean register clock     the specification states that the chip       routed clock reports of the grade (mean
-                 arrival (1.409 ns at slow); a chip that times the      balances ``clk`` against the block's         register insertion against release
-                 block from its ``clk`` pin sees ``dac_data`` at        insertion, which the timing models carry,    1.1's, at slow and fast); integration
-                 -0.468 ns at 8.0 ns, while release 1.1 still passed    and holds the grade's mean insertion         notes, section *Clocks and resets*
-                 (+0.227 ns), so one slot would not serve both grades   within 0.15 ns of release 1.1's
-R21    minor     the SRAM read formula used 6.90 ns of access (the      the formula is rewritten from the Liberty:   sign-off setup at slow, worst capture
-                 table's largest value is 6.86 ns, about 6.62 ns at a   6.62 ns (6.95 ns derated), scan setup        path from ``B_DOUT`` (grade record)
-                 capture flop), a plain flop's setup (0.1 ns against    0.32 ns, lead 0.748 ns, +1.20 ns; the
+R20    serious   the DAC budgets count from the mean register clock     the specification states that the chip       routed clock reports of run G2: mean
+                 arrival (1.409 ns at slow); a chip that times the      balances ``clk`` against the block's         1.362 ns (slow) and 0.562 ns (fast),
+                 block from its ``clk`` pin sees ``dac_data`` at        insertion, which the timing models carry,    0.047 and 0.026 ns earlier than release
+                 -0.468 ns at 8.0 ns, while release 1.1 still passed    and holds the grade's mean insertion         1.1's; integration notes, section
+                 (+0.227 ns), so one slot would not serve both grades   within 0.15 ns of release 1.1's              *Clocks and resets*
+R21    minor     the SRAM read formula used 6.90 ns of access (the      the formula is rewritten from the Liberty:   run S13: worst read +1.113 ns at slow
+                 table's largest value is 6.86 ns, about 6.62 ns at a   6.62 ns (6.95 ns derated), scan setup        (``B_DOUT[13]`` of SRAM 2), SRAM input
+                 capture flop), a plain flop's setup (0.1 ns against    0.32 ns, lead 0.748 ns, +1.20 ns; the        hold +0.146 ns at fast
                  0.32 ns for the scan flop) and did not add up          grade is held to the measured +0.771 ns
 R22    minor     pins copied from release 1.1's routed layout cannot    the pins are copied from release 1.0's       CI step ``ci-g125`` from a clean
-                 be had in CI, which stops at global placement, nor     floorplan, which release 1.1 kept; sign-off  checkout; sign-off ``frozen`` (ports,
-                 early in a clean build                                 holds them to release 1.1's routed layout    pins, pin order, outline)
-R23    minor     both grades hand off a cell ``dpd`` with equal         each grade's views sit in a folder and a     view check of the grade; manifest of
-                 abstracts, so the GDS of one and the models of the     manifest of their own, and the timing        the grade's views
-                 other pass the chip's timing unflagged                 models' library is named for the grade
-                                                                        (``dpd125_slow``, ``dpd125_fast``)
+                 be had in CI, which stops at global placement, nor     floorplan, which release 1.1 kept; sign-off  checkout; sign-off ``frozen`` in run
+                 early in a clean build                                 holds them to release 1.1's routed layout    S13 (0 changes); ``same_slot.py`` on
+                                                                                                                     the two abstracts
+R23    minor     both grades hand off a cell ``dpd`` with equal         each grade's views sit in a folder and a     library names ``dpd125_slow`` and
+                 abstracts, so the GDS of one and the models of the     manifest of their own, and the timing        ``dpd125_fast`` in the grade's views;
+                 other pass the chip's timing unflagged                 models' library is named for the grade       the grade's manifest
 R24    minor     wording: the plan's 0.695 ns subtraction is from       the specification quotes release 1.1's       --
                  release 1.1's slacks (run S10), not release 1.0's,     slacks and places the long wire between
-                 and the specification put the history memories in     the SRAM capture registers and the final
+                 and the specification put the history memories in      the SRAM capture registers and the final
                  the middle of the channel, where the SRAMs sit in      sum
                  the corners
 =====  ========  =====================================================  ===========================================  ==========================================

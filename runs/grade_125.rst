@@ -17,15 +17,15 @@ The patched RTL was synthesized for 8.0 ns with the same script and settings
 as release 1.0 and the release 1.1 reference, the period coming from the
 functional constraints (``CLK_PERIOD_NS``).
 
-============================  ==================  ====================
-netlist                       release 1.1          125 MHz grade
-                              reference, 8.695 ns  8.0 ns
-============================  ==================  ====================
-cells                         31,563               31,866
-without buffers and ties      30,771               31,088
-standard-cell area            380,767 um2          383,716 um2
-sign-off's count (``size``)   31,559               31,862
-============================  ==================  ====================
+============================  ========================  ================
+netlist                       release 1.1 reference,    125 MHz grade,
+                              8.695 ns                  8.0 ns
+============================  ========================  ================
+cells                         31,563                    31,866
+without buffers and ties      30,771                    31,088
+standard-cell area            380,767 um2               383,716 um2
+sign-off's count (``size``)   31,559                    31,862
+============================  ========================  ================
 
 Synthesis estimated the 8.0 ns clock met with 0.14 ns to spare, its latest
 path from ``u_iir1.out_commit`` into ``u_iir2.input_term[24]``.
@@ -114,13 +114,15 @@ failed only where the testbench runs:
    FAIL  faults       21 of 23 items passed
    SIGNOFF FAIL dpd125 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, faults
 
-Sign-off runs the testbench at the first clock's period, 8.0 ns. Round 3 of
-``core_reset`` raises ``rst_n`` 7.6 ns after a ``clk`` edge. At 8.695 ns that
+Sign-off runs the testbench at the first clock's period, 8.0 ns. Two rounds
+of ``core_reset`` (the fourth reset in mid-traffic, and the fourth with
+``STATUS`` traffic, which fails at edge 2245) raise ``rst_n`` 7.6 ns after a
+``clk`` edge. At 8.695 ns that
 is 1.1 ns before the next edge; at 8.0 ns it is 0.4 ns before it, after the
 testbench's own sample point, which reads ``rst_n`` 0.5 ns ahead of each
-edge. The testbench's reference therefore sees the pin low at edge 886 and
-starts the stream one edge later than the RTL, whose reset synchroniser
-takes the pin at edge 886 and leaves reset at edge 887, as the specification
+edge. In the first of them the testbench's reference therefore sees the pin
+low at edge 886 and starts the stream one edge later than the RTL, whose
+reset synchroniser takes the pin at edge 886 and leaves reset at edge 887, as the specification
 states (*Goldeneye-DPD specification*, section *Reset*). The RTL is release
 1.1's, which passes the same run at 8.695 ns. The testbench is locked for the
 grade, so the case is a listed miss in ``signoff/pending``, and with it
@@ -161,13 +163,14 @@ standard-cell area               443,033 um2             446,647 um2
 utilisation, routed              53.7%                   53.9%
 wire length                      1.384 m                 1.368 m
 workload power (typical)         58.3 mW                 62.8 mW
-static IR drop, ``VDD``, ``VSS`` 0.048%, 0.037%          0.055%, 0.041%
+static IR drop, VDD and VSS      0.048%, 0.037%          0.055%, 0.041%
 ===============================  ======================  ======================
 
 The worst ``clk`` path is the same as in release 1.1, from
 ``u_history.tap_commit`` into the reflection products (``u_reflect.echo_odd``),
-and it kept 0.821 ns of the 0.695 ns that the period took away plus what
-synthesis for 8.0 ns gave back. The loop's worst path runs from
+and it has +0.821 ns at 8.0 ns against +0.987 ns at 8.695 ns: the shorter
+period took 0.695 ns, and the synthesis for 8.0 ns and the new placement gave
+0.529 ns back. The loop's worst path runs from
 ``u_iir2.decay2[4]`` into ``u_iir2.state[20]``. The port registers of the
 east edge are within 0.052 ns of the register mean at slow (sign-off's
 ``clocks``, 0 of 80 port registers over). Power rose by 7.8% for 8.7% more

@@ -48,7 +48,7 @@ clone at commit d5c505b and signed off both (release 1.0's figures as in S8), an
 release bars on the ECO; they are release 1.1.
 G1 and G2 are the 125 MHz grade's layouts from its own synthesis at 8.0 ns, with the flow's own
 slack; G2 fixes the east port registers next to their pins. S13 signed off G2 at 8.0 ns: every
-layout check passed, and the checks that run the testbench failed on one case of the locked
+layout check passed, and the checks that run the testbench failed on one run of the locked
 testbench at that period, which ``signoff/pending`` lists.
 
 Runs without a layout:

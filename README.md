@@ -88,8 +88,8 @@ to the east pins, because the DAC budget is 2.35 ns (run G2).
 `runs/grade_125.rst` holds the record.
 
 **The grade is not signed off.** Its layout passes every sign-off check at
-8.0 ns, but the locked testbench fails one round of `core_reset` at that
-period: it raises `rst_n` 0.4 ns before a clock edge, after its own sample
+8.0 ns, but the locked testbench fails two rounds of `core_reset` at that
+period: they raise `rst_n` 0.4 ns before a clock edge, after its own sample
 point, so its reference expects the stream one edge later than the RTL, which
 follows the specification. The testbench is locked for the grade, so the
 case is a listed miss in `signoff/pending`, together with what it stops
@@ -106,7 +106,7 @@ pins.*
 
 | target | required | release 1.1 (S10, S11), 115 MHz | 125 MHz grade (S13) | status |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 31 checks | layout checks pass (26); bench, gatesim, coverage, mutants and faults fail on one testbench case | open, listed |
+| sign-off | `SIGNOFF PASS` | pass, 31 checks | layout checks pass (26); bench, gatesim, coverage, mutants and faults fail on one testbench run, `core_reset` | open, listed |
 | clock at slow, setup | >= 0 | +0.987 ns | +0.821 ns | met |
 | hold, every corner | >= 0 | +0.084 ns | +0.069 ns | met |
 | loop group `iir_loop`, slow | >= 0 | +1.230 ns | +0.943 ns | met |
@@ -173,8 +173,8 @@ shows (listed with their reasons in *Goldeneye-DPD testbench*, section
 The 125 MHz grade (release 1.2) leaves these open, each a row of
 `signoff/pending`:
 
-- The locked testbench's `core_reset` run fails at 8.0 ns in its third round
-  (its own `rst_n` sample point, as above), so bench, gate-level simulation,
+- The locked testbench's `core_reset` run fails at 8.0 ns in two rounds that
+  raise `rst_n` 7.6 ns after an edge (its own `rst_n` sample point, as above), so bench, gate-level simulation,
   coverage, mutants and the faults `first_word_lost` and
   `status_kept_by_core_reset` do not pass on the grade. A testbench that
   sampled `rst_n` at the clock edge, or scaled its release offsets with the
