@@ -203,9 +203,11 @@ The view check compares the timing models with sign-off's port timing of the
 same layout. At the fast corner the model gives ``in_data[10]`` a hold 0.101
 ns shorter than sign-off's figure, against a tolerance of 0.099 ns (12 of 32
 bits outside, by at most 2 ps); every other comparison passed. Sign-off's own
-extraction puts the fast clock tree later than the flow's (its reference
-register at 0.613 ns, against the flow's register mean of 0.562 ns), and the
-tolerance allows only for the 5% derates and 0.02 ns of table lookup. The
+extraction puts the fast clock tree later than the flow's: its reference
+register, ``u_history.tap_even[22]``, is reached at 0.613 ns in sign-off's
+timing and at 0.59 ns in the flow's timing of the same layout with the same
+derate. The tolerance allows only for the 5% derates and 0.02 ns of table
+lookup. The
 miss is listed as ``views-g125`` in ``signoff/pending``. Until the two
 extractions are reconciled, the chip should keep 0.1 ns of hold margin over
 the fast model at ``in_data``. The check was also mended for the grade: it
