@@ -5,8 +5,9 @@ The 125 MHz grade carries release 1.1's function (the released RTL with
 ``eco/status.patch`` applied) with ``clk`` at 8.0 ns, and is laid out anew
 from synthesis in release 1.1's slot. It builds in ``build/g125`` with
 ``make grade`` and is signed off by ``signoff/dpd125.toml``. Runs G1 and G2
-are its layout attempts, S13 its first whole sign-off (commit d8c1895), and
-F3 the supply feed trial on its abstract. Slack figures from the flow are at
+are its layout attempts, S13 its first whole sign-off (commit d8c1895), S14
+the release run from a fresh clone (commit 5e62c10), S15 the release bars,
+and F3 the supply feed trial on its abstract. Slack figures from the flow are at
 slow with maximum RC (setup) and at fast with minimum RC (hold), from
 ``build/g125/flow/reports``.
 
@@ -214,6 +215,49 @@ the fast model at ``in_data``. The check was also mended for the grade: it
 now finds the timed DEF among a frozen configuration's inputs (it took the
 frozen start first) and, where no ``in_data`` bit has its own worst setup
 path, compares ``in_valid``, which has the same budget.
+
+Release run, S14 and S15
+------------------------
+
+Run S14 is one ``make signoff`` in a fresh clone at commit 5e62c10, with an
+empty ``build/`` and ``HOME``, 107 minutes. It rebuilt release 1.0's
+database (final DEF SHA-256 613faf428de0..., as in S8 and S11), the release
+1.1 ECO (f58223c1a1f3..., as in S11, with its nine views equal to
+``manifest_S11.rst``) and the grade (745ce37c27aa..., as in G2 and S13), and
+gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS dpd-eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF OPEN dpd125 (not signed off): 27 passed; open: bench, coverage, mutants, gatesim, faults;
+       not applicable: rebuilt, levels
+   signoff: release 1.0 sign-off exit 0, own checks exit 0
+   signoff: release 1.1 sign-off exit 0, own checks exit 0
+   signoff: release 1.2 sign-off exit 0, own checks exit 2
+
+The grade's ``record`` check compared its figures with S13's (17 of 17),
+and its timing equals S13's (``timing_S14.rst``). Its own checks passed up
+to the view check, which failed on the listed fast ``in_data`` hold figure
+(+0.101 ns against 0.099 ns, as in S13), so ``make signoff`` ended with exit
+1. ``manifest_S14.rst`` lists the grade's nine views; the development build
+gave the same files.
+
+Run S15 is ``signoff run signoff/dpd125.toml --release --out
+build/signoff_release_g125`` on S14's build, 17 minutes. The release bars
+allow nothing open, so the listed items fail them (its DRC left out the
+kit's extra rules, as sign-off does for a release over 10,000 cells; S14's
+DRC ran them):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpd125 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim,
+       faults; not applicable: rebuilt, levels
+
+The grade is therefore not signed off. Its layout, timing at 8.0 ns, frozen
+slot, DRC, LVS, drop and proofs pass; what stays open is the locked
+testbench's ``core_reset`` case at 8.0 ns and what it stops, and the view
+check's fast ``in_data`` hold figure.
 
 Not checked
 -----------

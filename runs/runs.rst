@@ -27,6 +27,8 @@ S12  ``eco_status.rst``                4      ``--release``   +0.987  0      +0.
 G1   ``grade_125.rst``                 4      GDS (125 MHz)   +0.677  0      +0.077  0         0    --
 G2   ``grade_125.rst``                 4      GDS (125 MHz)   +0.758  0      +0.077  0         0    446,647
 S13  ``grade_125.rst``                 4      sign-off, FAIL  +0.821  0      +0.069  --        0    446,647
+S14  ``grade_125.rst``                 4      sign-off, OPEN  +0.821  0      +0.069  --        0    446,647
+S15  ``grade_125.rst``                 4      ``--release``   +0.821  0      +0.069  --        0    446,647
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -49,7 +51,9 @@ release bars on the ECO; they are release 1.1.
 G1 and G2 are the 125 MHz grade's layouts from its own synthesis at 8.0 ns, with the flow's own
 slack; G2 fixes the east port registers next to their pins. S13 signed off G2 at 8.0 ns: every
 layout check passed, and the checks that run the testbench failed on one run of the locked
-testbench at that period, which ``signoff/pending`` lists.
+testbench at that period, which ``signoff/pending`` lists. S14 rebuilt release 1.0, the release 1.1
+ECO and the grade from a fresh clone at commit 5e62c10 (``dpd`` and ``dpd-eco`` passed, ``dpd125``
+open on the listed items), and S15 ran the release bars on the grade, which fail on those items.
 
 Runs without a layout:
 

@@ -98,15 +98,27 @@ it is) and the view check's fast `in_data` hold comparison, which is 2 ps
 outside its tolerance. Sign-off therefore reports the grade as open, not
 passed.
 
+Release 1.2 is built from commit 5e62c10. In a fresh clone at that commit,
+with an empty `build/` and `HOME`, one `make signoff` (run S14, 107 minutes)
+rebuilt release 1.0, the release 1.1 ECO and the grade. It gave `SIGNOFF
+PASS` on `dpd` and `dpd-eco` with their own checks passing and their final
+DEFs byte-identical to run S11's, and `SIGNOFF OPEN` on `dpd125` (27 checks
+passed, record compared, open only on the listed items); the grade's own
+checks passed but for the listed view figure. `signoff run
+signoff/dpd125.toml --release` on that build (run S15) fails on the listed
+items, as the release bars allow nothing open. `runs/manifest_S14.rst` lists
+the grade's views and `runs/timing_S14.rst` its worst paths and port
+margins.
+
 ![Routed layout of the 125 MHz grade](doc/dpd125_routed.png)
 
 *The grade's routed block (run G2, `make picture-routed FLOW_VARIANT=g125`
 at commit d8c1895), with the port registers of the east edge next to their
 pins.*
 
-| target | required | release 1.1 (S10, S11), 115 MHz | 125 MHz grade (S13) | status |
+| target | required | release 1.1 (S10, S11), 115 MHz | 125 MHz grade (S13, S14) | status |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 31 checks | layout checks pass (26); bench, gatesim, coverage, mutants and faults fail on one testbench run, `core_reset` | open, listed |
+| sign-off | `SIGNOFF PASS` | pass, 31 checks | `SIGNOFF OPEN`, 27 passed; bench, gatesim, coverage, mutants and faults open on one testbench run, `core_reset`; `--release` fails (S15) | not met, listed |
 | clock at slow, setup | >= 0 | +0.987 ns | +0.821 ns | met |
 | hold, every corner | >= 0 | +0.084 ns | +0.069 ns | met |
 | loop group `iir_loop`, slow | >= 0 | +1.230 ns | +0.943 ns | met |
