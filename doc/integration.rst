@@ -70,7 +70,10 @@ files with the same names, into ``build/g125/flow/views``. Take every view of
 one grade from its own folder and never mix them: the 115 MHz views (release
 1.1) come from ``build/eco/flow/views`` and the 125 MHz views from
 ``build/g125/flow/views``. The netlist, parasitics and timing models of the
-two grades differ throughout. The cell name is ``dpd`` in both.
+two grades differ throughout. The cell name is ``dpd`` in both, and the timing
+models' library names tell them apart: ``dpd125_slow`` and ``dpd125_fast``
+for the grade, ``dpd_slow`` and ``dpd_fast`` for releases 1.0 and 1.1. *Runs*
+lists each grade's views with their SHA-256 (run S14 for the grade).
 
 Either grade takes the same slot. The outline, the signal pin shapes and
 layers, the pin order, the TopMetal1 supply straps and the allowed
