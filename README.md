@@ -127,7 +127,7 @@ pins.*
 | `dac_sync` (5.65 ns) | >= 0 | +1.584 ns | +1.216 ns | met |
 | frozen: ports, pins, pin order, outline | release 1.1's | -- | 0 changes; feed points and abstract equal | met |
 | latency on the final netlist | 10 cycles, three coefficient sets and the workload | 10 | 10 at 8.0 ns | met |
-| equivalence of the final netlist | proved, exit 0 | two steps | patched RTL, one job, exit 0 in 22 s | met |
+| equivalence of the final netlist | proved, exit 0 | two steps | against the patched RTL in one job, exit 0 (13 s in S14); a changed gate fails it | met |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5/99.4%; 29/30, 15/20 | not measured (the bench fails `core_reset` at 8.0 ns) | open, listed |
 | static IR drop | <= 3% | 0.048% | 0.055% | met |
 | cells (synthesized, sign-off's count) | about 34,000 | 31,559 | 31,862 | met |
