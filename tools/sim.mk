@@ -29,7 +29,7 @@ LATENCY_RUNS ?= stream:typical stream:extreme stream:floor_residue workload:work
 LATENCY_CYCLES ?= 10
 BENCH_PERIOD_NS ?= 8.695
 
-.PHONY: scan-shift scan-shift-fault xprop xprop-rtl xprop-netlist netlist-latency crossing
+.PHONY: scan-shift scan-shift-fault xprop xprop-rtl xprop-netlist netlist-latency crossing bench-periods
 
 # Run the simulator with a time limit and note its wall time: log, tops, file list, plusargs
 sim-run = start=$$(date +%s.%N); \
@@ -137,3 +137,33 @@ netlist-latency:
 	done; \
 	echo "netlist-latency: $$failed of $(words $(LATENCY_RUNS)) runs failed"; \
 	[ $$failed -eq 0 ]
+
+# Every bench run of DESIGN_JSON on its RTL at each clk period of BENCH_PERIODS
+BENCH_PERIODS ?= 7.5 8.0 8.695 10
+BENCH_PERIODS_DIR ?= $(SIM_DIR)/bench_periods
+bench-field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1) 2>/dev/null)
+
+bench-periods:
+	@test -n "$(RTL_FILES)" || { echo "bench-periods: $(DESIGN_JSON) names no RTL files"; exit 1; }
+	@test -n "$(call bench-field,files)" || { echo "bench-periods: $(DESIGN_JSON) names no bench"; exit 1; }
+	@rm -f $(BENCH_PERIODS_DIR)/*.log
+	@mkdir -p $(BENCH_PERIODS_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(call bench-field,files) > $(BENCH_PERIODS_DIR)/files.f
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
+	    > $(BENCH_PERIODS_DIR)/runs.txt
+	@echo "bench-periods: $$(grep -c . $(BENCH_PERIODS_DIR)/runs.txt) runs of $(DESIGN_JSON) at $(BENCH_PERIODS) ns, logs in $(BENCH_PERIODS_DIR)"
+	@failed=0; total=0; \
+	while IFS= read -r plusargs <&3; do \
+	    name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+	    for period in $(BENCH_PERIODS); do \
+	        log=$(BENCH_PERIODS_DIR)/$$name@$$period.log; \
+	        $(call sim-run,$$log,$(call bench-field,top),$(BENCH_PERIODS_DIR)/files.f,--cache $(BENCH_PERIODS_DIR)/cache $$plusargs +period_ns=$$period); \
+	        last=$$(tail -n 1 $$log); \
+	        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict="BENCH PASS"; \
+	        else verdict="FAIL ($$(grep -m 1 -E '^BENCH FAIL|stopped after' $$log || echo no verdict))"; failed=$$((failed + 1)); fi; \
+	        total=$$((total + 1)); \
+	        echo "bench-periods: $$name at $$period ns: $$verdict, exit $$status, $$seconds s"; \
+	    done; \
+	done 3< $(BENCH_PERIODS_DIR)/runs.txt; \
+	echo "bench-periods: $$failed of $$total runs failed"; \
+	[ $$total -gt 0 ] && [ $$failed -eq 0 ]
