@@ -503,3 +503,29 @@ ci-scan: $(FLOW_DIR)/6_detail_place.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/6_detail_place.v
 	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(FLOW_DIR)/6_detail_place.v
 	$(MAKE) --no-print-directory xprop NETLIST=$(FLOW_DIR)/6_detail_place.v
+
+# The testbench's input guard must fail core_reset when a release is planted inside the sample
+# window, at every period of BENCH_PERIODS. DESIGN_JSON=build/eco/design.json checks the patched
+# testbench.
+GUARD_CHECK_DIR = build/sim/bench_guard
+
+.PHONY: bench-guard-check
+
+bench-guard-check:
+	@rm -rf $(GUARD_CHECK_DIR) && mkdir -p $(GUARD_CHECK_DIR)
+	@bench=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][0])' $(DESIGN_JSON)); \
+	echo "bench-guard-check: planting tests/faults/bench_guard_release.patch in a copy of $$bench"; \
+	cp $$bench $(GUARD_CHECK_DIR)/dpd_tb.sv; \
+	patch -s -F 0 -d $(GUARD_CHECK_DIR) dpd_tb.sv < tests/faults/bench_guard_release.patch || exit 1
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["files"] = [sys.argv[2]]; design["bench"]["plusargs"] = ["+test=core_reset"]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $(DESIGN_JSON) $(GUARD_CHECK_DIR)/dpd_tb.sv $(GUARD_CHECK_DIR)/design.json
+	@if $(MAKE) --no-print-directory bench-periods DESIGN_JSON=$(GUARD_CHECK_DIR)/design.json SIM_DIR=$(GUARD_CHECK_DIR); then \
+	    echo "bench-guard-check: FAIL, the planted release passed"; exit 1; \
+	fi; \
+	missing=0; \
+	for period in $(BENCH_PERIODS); do \
+	    log=$(GUARD_CHECK_DIR)/bench_periods/test=core_reset@$$period.log; \
+	    if grep -m 1 'FAIL bench guard: rst_n' $$log; then :; \
+	    else echo "bench-guard-check: no guard message in $$log"; missing=$$((missing + 1)); fi; \
+	done; \
+	[ $$missing -eq 0 ] && echo "bench-guard-check: the guard failed the planted release at every period, as it must"

@@ -27,5 +27,7 @@ then the final stages, GDS and views into ``build/eco/flow``. The ECO has its
 own sign-off configuration, ``signoff/dpd_eco.toml``.
 
 To change the patch, apply it to a copy, edit the copy and write the
-difference against a clean copy of the tracked files with ``git diff`` (paths
-``a/`` and ``b/``, for ``patch -p1``).
+difference against a clean copy of the tracked files with ``git diff
+--no-index``. Then take the two folder names out of the header lines, so that
+the paths read ``a/`` and ``b/`` (for ``patch -p1``). ``make eco-source`` must
+apply the result exactly, and its RTL hunks must stay as they were.

@@ -187,3 +187,11 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 patch = "build/eco/faults/status_read_sees_same_edge.patch"
 fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "build/eco/faults/status_commit_not_waited.patch"
+fails = "bench:run/test=r6"
+
+[[fault]]
+patch = "build/eco/faults/status_same_tag_skipped.patch"
+fails = "bench:run/test=apb_reset"
