@@ -466,9 +466,9 @@ SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125
+.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods
 
-ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125
+ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -490,14 +490,22 @@ ci-early: $(FLOW_DIR)/6_detail_place.odb
 ci-eco: eco-source
 	$(SIGNOFF) run signoff/dpd_eco.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco
 
-# The grade's lock and design checks, its flow through legal placement with
+# The grade's lock, design and bench checks (the bench at the grade's 8.0 ns), its flow through legal placement with
 # its checks, the equivalence of its placed netlist with the patched RTL, and
 # its early sign-off.
 ci-g125: grade-source build/flow/1_floorplan.odb
-	$(SIGNOFF) run signoff/dpd125.toml -j $(THREADS) --only lock,design --out $(CI_DIR)/g125
+	$(SIGNOFF) run signoff/dpd125.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/g125
 	$(GRADE_MAKE) ci-flow
 	$(GRADE_MAKE) equivalence NETLIST=$(GRADE_FLOW)/6_detail_place.v EQ_DIR=$(CI_DIR)/g125_eq
 	$(SIGNOFF) run signoff/dpd125.toml -j $(THREADS) --early $(GRADE_FLOW)/6_detail_place.def --out $(CI_DIR)/g125_early
+
+# Both testbenches on their RTL at every supported clk period, and the input
+# guard seen failing on a planted release
+ci-bench-periods: eco-source
+	$(MAKE) --no-print-directory bench-periods SIM_DIR=$(CI_DIR)/sim
+	$(MAKE) --no-print-directory bench-periods DESIGN_JSON=$(ECO_DIR)/design.json SIM_DIR=$(CI_DIR)/sim_eco
+	$(MAKE) --no-print-directory bench-guard-check GUARD_CHECK_DIR=$(CI_DIR)/bench_guard
+	$(MAKE) --no-print-directory bench-guard-check DESIGN_JSON=$(ECO_DIR)/design.json GUARD_CHECK_DIR=$(CI_DIR)/bench_guard_eco
 
 ci-scan: $(FLOW_DIR)/6_detail_place.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/6_detail_place.v
