@@ -174,7 +174,7 @@ $(FLOW_DIR)/12_eco.odb: flow/eco.tcl $(FLOW_DIR)/11_fill.odb $(FLOW_SDC) $(FLOW_
 	$(call run-stage,12_eco,flow/eco.tcl)
 endif
 
-$(FLOW_DIR)/final.odb: flow/final.tcl $(FLOW_DIR)/12_eco.odb $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/final.odb: flow/final.tcl flow/cut_resistance.tcl $(FLOW_DIR)/12_eco.odb $(FLOW_COMMON) FORCE
 	$(call run-stage,final,flow/final.tcl)
 
 # Parasitics at maximum and minimum RC

@@ -78,6 +78,6 @@ E1        ``rc_corners.rst``                extraction rules for the RC corners;
                                             maximum and minimum rules give 2.2 to 2.7 times the
                                             nominal capacitance and were not taken
 V1        ``views_V1.rst``                  the hand-off parasitics took the platform's via resistance
-                                            (0.002 ohms) instead of the LEF's 20 ohms; fixed, views of
+                                            (2 ohms) instead of the LEF's 20 ohms; fixed, views of
                                             all three configurations rebuilt, layouts unchanged
 ========  ================================  ==========================================================

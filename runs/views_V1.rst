@@ -47,22 +47,30 @@ net                     flow, release    sign-off (ohms)    flow, fixed
 ======================  ===============  =================  ==============
 
 ``in_data[10]`` runs 11 um on Metal3 and 1.3 um on Metal2 with one Via2 and
-one Via1: about 6 ohms of wire and 40 ohms of vias at the technology LEF's
+one Via1: about 6 ohms of wire, and 40 ohms of vias at the technology LEF's
 20 ohms a cut. The flow's final stage sources the platform's RC settings
-before it extracts, and these set every via from Via1 to TopVia2 to a
-resistance that the database holds as 0.002 ohms for Via1 to Via4 (the log
-of the fixed stage prints the value it replaces). Sign-off's extraction sets
-each cut layer to the LEF's value (Cont 22, Via1 to Via4 20, TopVia1 4,
-TopVia2 2.2 ohms) before it extracts. The rules, the corner scaling (C x 1.12
-and x 0.88, nominal R) and the reference register were the same on both
-sides; only the vias differed.
+before it extracts, and these set the cut layers to a tenth of the LEF's
+values: 2 ohms a cut on Via1 to Via4, 0.4 on TopVia1 and 0.22 on TopVia2
+(the log of the fixed stage prints each value that it replaces), which gives
+the 9.6 ohms above. Sign-off's extraction sets each cut layer to the LEF's
+value (Cont 22, Via1 to Via4 20, TopVia1 4, TopVia2 2.2 ohms) before it
+extracts. The rules, the corner scaling (C x 1.12 and x 0.88, nominal R) and
+the reference register were the same on both sides; only the vias differed.
 
 Fix
 ---
 
 ``flow/final.tcl`` reads each cut layer's resistance from the technology
 LEF and sets it in the database before the extraction, after the database,
-DEF and netlist are written. The layouts are untouched: the final DEFs of
+DEF and netlist are written (``flow/cut_resistance.tcl``; the study script
+``flow/extract.tcl`` of run E1 takes it too). The written database therefore
+still holds the platform's values, and anything that extracts from it must
+set the LEF's values again, as these two scripts do. Release 1.0's ECO stage
+(``flow/eco.tcl``) still extracts with the platform's values to find the hold
+misses that it repairs; it is left as it is, because changing it would change
+release 1.0's layout, and sign-off judges the result with its own extraction
+(the stage's log gave +0.087 ns of fast hold where the final stage now gives
++0.085 ns). The layouts are untouched: the final DEFs of
 all three configurations rebuilt in this run are byte-identical to run S14's
 (``613faf428de0...``, ``f58223c1a1f3...``, ``745ce37c27aa...``). Of the
 hand-off views, the two Liberty models and the two SPEF files of each
