@@ -29,7 +29,10 @@ SYNTH_NETLIST = $(SYNTH_DIR)/dpd.synth.v
 # Equivalence: NETLIST is any netlist of this synthesis run, placed or routed
 EQ_DIR ?= build/eq
 NETLIST ?= $(SYNTH_NETLIST)
+# One folder of hints, or several for a netlist that two syntheses made (an ECO)
 EQ_HINTS ?= $(SYNTH_DIR)/hints
+EQ_BUDGET_S ?= 3600
+TAMPER_ARGS ?=
 
 .PHONY: synth equivalence equivalence-fault equivalence-netlists equivalence-netlists-fault
 
@@ -42,15 +45,24 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(wildcard $(DESIGN_JSON)) $(RTL_
 	status=$$?; grep -E '^synth:|ERROR|SDC-002|FLOW-04[0-2]' $(SYNTH_DIR)/dpd.synth.log; exit $$status
 
 equivalence: $(NETLIST)
-	@test -d $(EQ_HINTS) || { echo "eqcheck: no hints in $(EQ_HINTS); run make synth first"; exit 1; }
+	@for hints in $(EQ_HINTS); do \
+	    test -d $$hints || { echo "eqcheck: no hints in $$hints; run make synth first"; exit 1; }; \
+	done
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top dpd --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) -G FIR_TAPS=$(FIR_TAPS) \
 	    $(addprefix -I ,$(RTL_INCLUDES)) --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
 	    -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 	python3 tools/drop_outputs.py $(NETLIST) $(EQ_DIR)/in/net.v --top dpd --port scan_out
-	cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints
-	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	@number=0; folders=""; \
+	for hints in $(EQ_HINTS); do \
+	    name=hints$$( [ $$number -eq 0 ] || echo $$number ); \
+	    echo "cp -r $$hints $(EQ_DIR)/in/$$name"; cp -r $$hints $(EQ_DIR)/in/$$name; \
+	    folders="$$folders$${folders:+, }'in/$$name'"; number=$$((number + 1)); \
+	done; \
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' \
+	    -e "s|^hints: .*|hints: [$$folders]|" -e 's|^budget_wall_s: .*|budget_wall_s: $(EQ_BUDGET_S)|' \
+	    tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && start=$$(date +%s.%N) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; wall=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
 	grep -E 'Verdict|ERROR|error' eqcheck.out; \
@@ -63,7 +75,7 @@ EQ_FAULT_DIR ?= build/eq_fault
 equivalence-fault: $(NETLIST)
 	rm -rf $(EQ_FAULT_DIR)
 	mkdir -p $(EQ_FAULT_DIR)
-	python3 scripts/tamper_netlist.py $(NETLIST) $(EQ_FAULT_DIR)/tampered.v
+	python3 scripts/tamper_netlist.py $(NETLIST) $(EQ_FAULT_DIR)/tampered.v $(TAMPER_ARGS)
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(EQ_FAULT_DIR)/tampered.v EQ_DIR=$(EQ_FAULT_DIR)/eq; \
 	status=$$(sed -n 's/.* exit \([0-9]*\) in .*/\1/p' $(EQ_FAULT_DIR)/eq/result.txt 2>/dev/null); \
 	if [ "$$status" = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_FAULT_DIR)/eq/eqcheck.out; then \
