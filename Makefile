@@ -284,6 +284,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: synth views final clock-reports routed-clock-reports power-sources eco grade
 	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs $(GRADE_FLOW)/logs
+	$(MAKE) --no-print-directory eco-equivalence-start
 	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
 	$(SIGNOFF) run signoff/dpd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_FLOW)/logs/signoff.status
@@ -354,7 +355,52 @@ eco-paths: $(FLOW_DIR)/final_max.spef $(FLOW_DIR)/final_min.spef
 	$(call run-report,eco_paths_slow,scripts/report_eco_paths.tcl,REPORT_CORNER=slow REPORT_FILE=$(FLOW_DIR)/reports/eco_paths_slow.rpt)
 	$(call run-report,eco_paths_fast,scripts/report_eco_paths.tcl,REPORT_CORNER=fast REPORT_FILE=$(FLOW_DIR)/reports/eco_paths_fast.rpt)
 
+# Release 1.1's final netlist against the patched RTL in one job, guided by
+# the hints of both syntheses: release 1.0's, which made the netlist that the
+# ECO edited, and the patched RTL's reference synthesis (run Q1: 42 minutes on
+# four threads). make signoff starts it in the background before the first
+# sign-off run, and own-checks-eco waits for its result; run alone,
+# eco-equivalence-wait runs it in the foreground.
+ECO_EQ = $(ECO_DIR)/eq_one
+ECO_EQ_WAIT_S ?= 9000
+
+.PHONY: eco-equivalence eco-equivalence-fault eco-equivalence-start eco-equivalence-wait
+
+ECO_EQ_ARGS = DESIGN_JSON=$(ECO_DIR)/design.json NETLIST=$(ECO_NETLIST) EQ_BUDGET_S=7200 \
+    EQ_HINTS="build/synth/hints $(ECO_SRC)/build/synth/hints"
+
+eco-equivalence:
+	$(MAKE) --no-print-directory equivalence $(ECO_EQ_ARGS) EQ_DIR=$(ECO_EQ)/eq
+
+# The same job on a copy with the ECO's read-decode gate changed must find the difference
+eco-equivalence-fault:
+	$(MAKE) --no-print-directory equivalence-fault $(ECO_EQ_ARGS) EQ_FAULT_DIR=$(ECO_EQ)/fault \
+	    TAMPER_ARGS="--instance eco_cell_read_00c"
+
+eco-equivalence-start:
+	@mkdir -p $(ECO_EQ)
+	@rm -f $(ECO_EQ)/status && touch $(ECO_EQ)/started
+	@( $(MAKE) --no-print-directory eco-equivalence > $(ECO_EQ)/make.log 2>&1; echo $$? > $(ECO_EQ)/status ) \
+	    < /dev/null > /dev/null 2>&1 &
+	@echo "eco-equivalence: started in the background, log in $(ECO_EQ)/make.log"
+
+eco-equivalence-wait:
+	@mkdir -p $(ECO_EQ)
+	@if [ ! -f $(ECO_EQ)/started ]; then \
+	    echo "eco-equivalence: running in the foreground, log in $(ECO_EQ)/make.log"; \
+	    $(MAKE) --no-print-directory eco-equivalence > $(ECO_EQ)/make.log 2>&1; echo $$? > $(ECO_EQ)/status; \
+	fi; \
+	waited=0; \
+	while [ ! -f $(ECO_EQ)/status ] && [ $$waited -lt $(ECO_EQ_WAIT_S) ]; do sleep 30; waited=$$((waited + 30)); done; \
+	rm -f $(ECO_EQ)/started; \
+	grep -E 'Verdict| exit [0-9]+ in [0-9.]+ s$$' $(ECO_EQ)/make.log | cut -c1-200; \
+	test -f $(ECO_EQ)/status || { echo "eco-equivalence: FAIL, no result after $$waited s of waiting"; exit 1; }; \
+	echo "eco-equivalence: exit $$(cat $(ECO_EQ)/status)"; \
+	[ "$$(cat $(ECO_EQ)/status)" = 0 ]
+
 own-checks-eco:
+	$(MAKE) --no-print-directory eco-equivalence-wait
+	$(MAKE) --no-print-directory eco-equivalence-fault
 	$(ECO_MAKE) scan-shift NETLIST=$(ECO_FLOW)/final.v
 	$(ECO_MAKE) scan-shift-fault NETLIST=$(ECO_FLOW)/final.v
 	$(SOURCE_MAKE) xprop NETLIST=$(ECO_NETLIST)
