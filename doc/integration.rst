@@ -82,6 +82,24 @@ grid serve both, and the feed rows below hold for both. Only ``clk`` changes
 at the chip, to 125 MHz, and the clock insertion delay and port margins of
 the grade differ from those below.
 
+Release 1.3: parasitics and timing models of every grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 writes the parasitics and timing models of all three
+configurations again, from the same layouts: ``dpd_max.spef``,
+``dpd_min.spef``, ``dpd_slow.lib`` and ``dpd_fast.lib`` of release 1.3
+supersede those of release 1.0 (115 MHz, before the ``STATUS`` ECO), release
+1.1 (115 MHz) and release 1.2 (the 125 MHz grade). Until then the
+extraction gave every via a tenth of the technology LEF's resistance (2 ohms
+a cut on Via1 to Via4 instead of 20), which made the clock tree reach the
+check's reference register 46 ps early at the fast corner; the grade's fast model
+therefore asked 0.101 ns less hold at ``in_data`` than sign-off's timing,
+2 ps more than its derates and table lookup account for (run V1 in
+*Runs*). Replace those four files in any chip database that took them. The GDS, abstract, netlist and both SDC files
+are byte-identical to the earlier ones, so the floorplan, the chip's routing
+and its constraints stand. *Runs* lists every view of the three
+configurations of release 1.3 with its SHA-256 (run S16).
+
 Outline, pins and layers
 ------------------------
 
@@ -274,9 +292,14 @@ APB inputs               +10.015 ns      +0.099 ns         ``psel``, ``paddr[11]
 APB outputs              +10.348 ns      +0.192 ns         ``pslverr``, ``pready``
 =======================  ==============  ================  ============================
 
-The grade's fast timing model gives ``in_data`` up to 0.1 ns less hold than
-sign-off's own timing of the same layout (*Runs*, record of release 1.2), so
-keep 0.1 ns of hold margin over that model at ``in_data``.
+Release 1.2's fast timing model of the grade gave ``in_data`` up to 0.1 ns
+less hold than sign-off's own timing of the same layout. Release 1.3's
+models are written from parasitics with the LEF's via resistance. Their fast
+``in_data`` hold now lies 0.040 to 0.042 ns under sign-off's figure, and
+every port figure at both corners within the view check's tolerance, which
+is made of sign-off's 5% derates and 20 ps of table lookup. The models carry
+no derate: apply your own to the block's arcs as to any cell's (run V1 in
+*Runs*).
 
 Metal fill and density
 ----------------------

@@ -4,9 +4,9 @@
 # the cut layers to a tenth of the technology LEF's resistance (2 ohms a cut
 # on Via1 to Via4, where the LEF gives 20), and the database keeps what was
 # set last. Sign-off's extraction takes the LEF's values. Extracted with the
-# platform's, the clock tree reached the registers 46 ps early at the fast
-# corner, and the fast timing model asked too little hold at the inputs (run
-# V1 in the records). Call this after the last 'source $rc_file' and before
+# platform's, the clock tree reached the view check's reference register
+# 46 ps early at the fast corner, and the fast timing model asked too little
+# hold at the inputs (run V1 in the records). Call this after the last 'source $rc_file' and before
 # extract_parasitics.
 
 # Cut layer name -> ohms a cut, from the LAYER blocks of a technology LEF
