@@ -92,14 +92,14 @@ supersede those of release 1.0 (115 MHz, before the ``STATUS`` ECO), release
 1.1 (115 MHz) and release 1.2 (the 125 MHz grade). Until then the extraction
 gave every via a tenth of the technology LEF's resistance (2 ohms a cut on
 Via1 to Via4 instead of 20). At the fast corner the grade's clock tree then
-reached its ``in_data`` registers 46 ps early, and its fast model asked 0.101
-ns less hold at ``in_data`` than sign-off's timing of the same layout, 2 ps
-more than sign-off's derates and table lookup account for (run V1 in *Runs*).
-Replace those four files in any chip database that took them. The GDS,
-abstract, netlist and both SDC files are byte-identical to the earlier ones,
-so the floorplan, the chip's routing and its constraints stand. *Runs* lists
-every view of the three configurations of release 1.3 with its SHA-256 (run
-S16).
+reached the register that its port budgets count from 46 ps early, and its
+fast model asked 0.101 ns less hold at ``in_data`` than sign-off's timing of
+the same layout, 2 ps more than sign-off's derates and table lookup account
+for (run V1 in *Runs*). Replace those four files in any chip database that
+took them. The GDS, abstract, netlist and both SDC files are byte-identical to
+the earlier ones, so the floorplan, the chip's routing and its constraints
+stand. *Runs* lists every view of the three configurations of release 1.3 with
+its SHA-256 (run S16).
 
 Outline, pins and layers
 ------------------------
