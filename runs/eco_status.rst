@@ -130,6 +130,39 @@ ECO netlist with the reference register by register and passed in 27 s, and
 its ``rtl`` check compares it with the patched RTL, with the same 674 FIR
 product points as release 1.0 resting on random cycles.
 
+One job (release 1.3, runs Q1 and Q2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 proves the ECO netlist against the patched RTL in one job, on the
+same ECO netlist (``build/eco/flow/final.v``, unchanged since release 1.1)
+and the same settings as the other proofs (registers free, ``scan_en`` held
+at 0, the scan outputs taken off both sides), four threads. What decides
+whether it ends is the hints:
+
+=====  ==============================================  ===============================================
+run    hints                                           outcome
+=====  ==============================================  ===============================================
+Q1a    release 1.0's synthesis only                    had not ended after 3,060 s of search; stopped
+                                                       (exit 2, no answer)
+Q1     release 1.0's synthesis and the patched RTL's   ``EQUIVALENT``, exit 0 in 2,516 s (search about
+       reference synthesis                             2,250 s, then the proof checker); 11,535 compare
+                                                       points (67 outputs, 10,220 register inputs,
+                                                       1,248 SRAM pins), peak 1.8 GB
+Q1f    as Q1, ``eco_cell_read_00c`` changed from       ``NOT-EQUIVALENT``, exit 1 in 120 s
+       ``and2`` to ``or2``
+Q2     as Q1, through ``make eco-equivalence-start``   ``EQUIVALENT``, exit 0 in 2,376 s, beside other
+       and ``eco-equivalence-wait``                    jobs
+=====  ==============================================  ===============================================
+
+Release 1.0's hints describe how its synthesis built the netlist that the ECO
+edited; the reference synthesis's hints describe the patched RTL's status
+logic. With both, every compare point was settled. ``make signoff`` starts
+this job in the background before its first sign-off run, since it takes
+about 40 minutes, and ``own-checks-eco`` waits for it and then runs the
+changed-gate copy (``eco-equivalence-fault``), which must end with exit 1.
+The two-step proof through the reference netlist stays in the own checks as
+well. Glitches on clocks and resets are still not looked for (two clocks).
+
 Sign-off
 --------
 
@@ -215,13 +248,15 @@ sign-off does in a release of over 10,000 cells; S11's DRC ran them.
 Not checked
 -----------
 
-- Two outcomes of ``STATUS`` that *Goldeneye-DPD interface* states have no
-  bench case: a clear that the APB master holds through a ``presetn`` pulse,
-  and an access during a commit. They follow from rules that the runs
-  ``apb_reset`` and ``r6`` test on the shadow registers.
-- No single equivalence job proves the ECO netlist against the patched RTL;
-  the two steps above do, with ``scan_en`` held at 0 and glitches on clocks and
-  resets not looked for. Sign-off's ``rtl`` check leaves the same 674 FIR
+- Two outcomes of ``STATUS`` that *Goldeneye-DPD interface* states had no
+  bench case until release 1.3: a clear that the APB master holds through a
+  ``presetn`` pulse, and an access during a commit. Release 1.3 adds both
+  cases to the runs ``apb_reset`` and ``r6`` (*Goldeneye-DPD testbench*,
+  section *Clamp status*).
+- Until release 1.3, no single equivalence job proved the ECO netlist against
+  the patched RTL; the two steps above did, with ``scan_en`` held at 0 and
+  glitches on clocks and resets not looked for. Release 1.3 adds the one-job
+  proof (runs Q1 and Q2 above). Sign-off's ``rtl`` check leaves the same 674 FIR
   product points to random cycles as in release 1.0.
 - The bench's same-edge sweep assumes that the core performs a read and a
   write at the same point of the handshake, which the specification now

@@ -77,6 +77,12 @@ F3        ``grade_125.rst``                 the same trial on the 125 MHz grade'
 E1        ``rc_corners.rst``                extraction rules for the RC corners; the kit's derived
                                             maximum and minimum rules give 2.2 to 2.7 times the
                                             nominal capacitance and were not taken
+Q1        ``eco_status.rst``                the ECO netlist against the patched RTL in one job: with
+                                            both syntheses' hints, equivalent in 42 minutes (exit 0);
+                                            with release 1.0's alone, no answer after 51 minutes; a
+                                            changed gate fails it in 2 minutes (exit 1)
+Q2        ``eco_status.rst``                the same job through make's background start and wait;
+                                            equivalent in 40 minutes
 V1        ``views_V1.rst``                  the hand-off parasitics took the platform's via resistance
                                             (2 ohms) instead of the LEF's 20 ohms; fixed, views of
                                             all three configurations rebuilt, layouts unchanged
