@@ -547,9 +547,14 @@ ci-g125: grade-source build/flow/1_floorplan.odb
 
 # Both testbenches on their RTL at every supported clk period, and the input
 # guard seen failing on a planted release
+# The periods beyond the four supported ones are those where the review found
+# a drive in a sample window or a precondition that failed (R25, R26).
+CI_BENCH_PERIODS = 7.5 7.8 8.0 8.54 8.56 8.695 9.03 10
+
 ci-bench-periods: eco-source
-	$(MAKE) --no-print-directory bench-periods SIM_DIR=$(CI_DIR)/sim
-	$(MAKE) --no-print-directory bench-periods DESIGN_JSON=$(ECO_DIR)/design.json SIM_DIR=$(CI_DIR)/sim_eco
+	$(MAKE) --no-print-directory bench-periods SIM_DIR=$(CI_DIR)/sim BENCH_PERIODS="$(CI_BENCH_PERIODS)"
+	$(MAKE) --no-print-directory bench-periods DESIGN_JSON=$(ECO_DIR)/design.json SIM_DIR=$(CI_DIR)/sim_eco \
+	    BENCH_PERIODS="$(CI_BENCH_PERIODS)"
 	$(MAKE) --no-print-directory bench-guard-check GUARD_CHECK_DIR=$(CI_DIR)/bench_guard
 	$(MAKE) --no-print-directory bench-guard-check DESIGN_JSON=$(ECO_DIR)/design.json GUARD_CHECK_DIR=$(CI_DIR)/bench_guard_eco
 
