@@ -161,3 +161,65 @@ R24    minor     wording: the plan's 0.695 ns subtraction is from       the spec
 The reviewer also noted that the kit's fast SRAM model is characterised at
 -55 C, against -40 C for the standard cells, so the fast corner's SRAM
 figures come from that model.
+
+Release 1.3: the testbench at any period, two STATUS cases, the views
+-----------------------------------------------------------------------
+
+A reviewer with no part in the change had the requirements, the testbench's
+guide, the changes to the testbench and to the release 1.1 patch (whose
+testbench part holds the two new ``STATUS`` cases) and the change to the
+views' extraction with its record (run V1). The reviewer worked cases
+through them: hunk-by-hunk for a check that became weaker (none found), every
+drive time against both clocks' edges at 7.5, 8.0, 8.695 and 10 ns and in
+sweeps between, the old offsets against the new guard (the old 7.6 ns
+release at 8.0 ns is reported 0.400 ns before clk edge 886), the new cases
+against *Goldeneye-DPD interface*, and the views' figures against sign-off's.
+The faults below were shown; the testbench rows were fixed at commit
+59c3411 and the views rows at 7406b8a.
+
+=====  ========  =====================================================  ===========================================  ==========================================
+id     severity  failing case                                           fix                                          covered by
+=====  ========  =====================================================  ===========================================  ==========================================
+R25    serious   the ``test_mode`` rounds' ``rst_n`` assertion at       every ``rst_n`` change goes through one      ``make bench-periods`` at 7.8 and
+                 0.36 of the period was not moved off ``pclk`` edges:   helper that moves it off both clocks'        9.03 ns (in CI's list); ``core_reset``
+                 the guard failed ``core_reset`` at 7.80 ns (0.008 ns   edges                                        at every 0.01 ns from 7.5 to 10 ns,
+                 from ``pclk`` edge 409) and 9.03 ns                                                                 251 of 251 on both testbenches
+R26    serious   the patched ``core_reset``'s round with ``STATUS``     the round retries its set-up, up to 32       ``make bench-periods`` at 8.54 and
+                 traffic failed its own precondition at 8.54, 8.56      accesses, until a clamp of each kind is      8.56 ns (in CI's list); dense sweep,
+                 and 8.59 ns ("``STATUS`` bit 0 is not surely set       surely loaded before the assertion; the      251 of 251
+                 before the reset"), since the clamps and the last      check itself is unchanged
+                 clear move with the period
+R27    minor     with no data source running, the guard let ``rst_n``   ``reset_races`` moves each pulse edge off    the guard rejects the 11 changes again
+                 change exactly on a ``clk`` edge: 11 times in          both clocks' edges (a pulse may grow by      when the move is taken out; every run
+                 ``reset_races`` at 7.5 ns, which left the order to     0.04 ns), and the guard rejects ``rst_n``    passes at nine periods
+                 the simulator                                          within 0.02 ns of a ``clk`` edge always
+R28    minor     the guard's message for ``rst_n`` against ``pclk``     the message names the window that applied    bench runs with the guard's fault planted
+                 named the 0.5/0.4 ns window, not the 0.02 ns one       (``make bench-guard-check``)
+                 that applied
+R29    minor     the held ``STATUS`` clear's and the commit case's      both pulses are placed whole, 5 ns wide      ``apb_reset`` and ``r6`` logs at nine
+                 ``presetn`` pulses were 6.3 ns wide, not the 5 ns      at every period                              periods
+                 that the guide states
+R30    minor     the ``test_mode`` rounds released ``rst_n`` at two     four ``test_mode`` rounds, at the same       ``core_reset`` at nine periods
+                 points of the period, the others at four               four points as the other rounds
+R31    minor     the held-clear case accepted a clear that kept every   clamps loaded up to the first ``clk`` edge   ``apb_reset`` at nine periods; a copy
+                 clamp from the first edge on, although the slave       after the slave can raise its request        that moves the bound 4 edges later
+                 performs the held transfer again once it leaves        again must be cleared                        fails
+                 reset
+R32    minor     the views' record and comment gave the platform's      corrected from the final stage's log (2      log of the final stage, run S16
+                 via resistance as 0.002 ohms; the final stage's log    ohms a cut on Via1 to Via4)
+                 prints 2 ohms a cut
+R33    minor     the extraction study script and release 1.0's ECO      one procedure sets the LEF's values for      run V1; the ECO stage is recorded
+                 stage still extract with the platform's via            the final stage and the study script; the    as an exception in the run's record
+                 resistance                                             ECO stage keeps the platform's, since its
+                                                                        repairs made release 1.0's layout
+=====  ========  =====================================================  ===========================================  ==========================================
+
+Two faults were found by the engineers before the review and are not rows
+here: the patched stream runs did not find their clamp flags under
+sign-off, which runs the testbench from the repository's root, so their
+``STATUS`` checks against the flags did not run (fixed: the testbench finds
+its cases beside itself and fails a stream case without flags); and a
+mutant of the core's read-data register survived at 8.0 ns, where ``clk``
+and ``pclk`` lock 5 to 2 (fixed: the patched testbench runs ``pclk`` at
+19.92 ns, within 1% of its period, so that the two clocks drift across each
+other).

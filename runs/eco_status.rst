@@ -171,19 +171,19 @@ Run S10 is ``signoff run signoff/dpd_eco.toml -j 12 --record`` at commit
 passed, ``record`` written (the ECO's first run, so not compared). Sign-off's
 figures beside release 1.0's (run S8):
 
-====================================  ===========  ===========
-figure                                S8 (1.0)     S10 (1.1)
-====================================  ===========  ===========
-setup slack, slow (ns)                +0.988       +0.987
-hold slack, fast (ns)                 +0.084       +0.084
-synthesized cells (reference)         31,574       31,559
-cell area (um2)                       442,701      443,033
-wire length (um)                      1,377,250    1,383,600
-power, workload (mW)                  58.3         58.3
-latency (cycles)                      10           10
-mutants caught                        29/30, 15/20 29/30, 15/20
-faults caught                         12 of 12     23 of 23
-====================================  ===========  ===========
+====================================  =============  =============
+figure                                S8 (1.0)       S10 (1.1)
+====================================  =============  =============
+setup slack, slow (ns)                +0.988         +0.987
+hold slack, fast (ns)                 +0.084         +0.084
+synthesized cells (reference)         31,574         31,559
+cell area (um2)                       442,701        443,033
+wire length (um)                      1,377,250      1,383,600
+power, workload (mW)                  58.3           58.3
+latency (cycles)                      10             10
+mutants caught                        29/30, 15/20   29/30, 15/20
+faults caught                         12 of 12       23 of 23
+====================================  =============  =============
 
 Worst slack of each path group in sign-off's own reports (``runs/timing_S8.rst``
 and ``runs/timing_S10.rst``, written by ``make timing-record``), in ns:

@@ -237,7 +237,7 @@ Not checked by any run:
 | [Goldeneye-DPD specification](doc/plan.rst) | function, formats, pipeline, floorplan, clocks, RTL freeze |
 | [Goldeneye-DPD interface](doc/interface.rst) | ports, register map, colliding requests, resets |
 | [Goldeneye-DPD integration notes](doc/integration.rst) | what the chip needs: views, supply feed, clocks, port budgets |
-| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R24 and the tests that cover them |
+| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R33 and the tests that cover them |
 | [Goldeneye-DPD testbench](tb/README.rst) | the testbench's runs, its deliberate faults and surviving mutants |
 | [Runs](runs/runs.rst) | table of runs, with a record of each |
 | [Tools](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
