@@ -24,7 +24,7 @@ dpd-eco,exceptions,20
 dpd-eco,hold_slack_ns,0.083995
 dpd-eco,max_delays_ns,68.695
 dpd-eco,period_ns,8.695
-dpd-eco,power_mw,58.3014
+dpd-eco,power_mw,58.2992
 dpd-eco,setup_slack_ns,0.986998
 dpd-eco,synth_cells,31559
 dpd-eco,timed_endpoints,12660
@@ -39,7 +39,7 @@ dpd125,exceptions,20
 dpd125,hold_slack_ns,0.068709
 dpd125,max_delays_ns,68
 dpd125,period_ns,8
-dpd125,power_mw,62.8187
+dpd125,power_mw,62.8542
 dpd125,setup_slack_ns,0.821196
 dpd125,synth_cells,31862
 dpd125,timed_endpoints,12660
