@@ -181,7 +181,7 @@ The faults below were shown; the testbench rows were fixed at commit
 id     severity  failing case                                           fix                                          covered by
 =====  ========  =====================================================  ===========================================  ==========================================
 R25    serious   the ``test_mode`` rounds' ``rst_n`` assertion at       every ``rst_n`` change goes through one      ``make bench-periods`` at 7.8 and
-                 0.36 of the period was not moved off ``pclk`` edges:   helper that moves it off both clocks'        9.03 ns (in CI's list); ``core_reset``
+                 0.36 of the period was not moved off ``pclk`` edges:   function that moves it off both clocks'      9.03 ns (in CI's list); ``core_reset``
                  the guard failed ``core_reset`` at 7.80 ns (0.008 ns   edges                                        at every 0.01 ns from 7.5 to 10 ns,
                  from ``pclk`` edge 409) and 9.03 ns                                                                 251 of 251 on both testbenches
 R26    serious   the patched ``core_reset``'s round with ``STATUS``     the round retries its set-up, up to 32       ``make bench-periods`` at 8.54 and
