@@ -259,12 +259,47 @@ slot, DRC, LVS, drop and proofs pass; what stays open is the locked
 testbench's ``core_reset`` case at 8.0 ns and what it stops, and the view
 check's fast ``in_data`` hold figure.
 
+Release 1.3: the grade signed off, runs S16 to S18
+--------------------------------------------------
+
+Release 1.3 (commit c1f79c3, record ``release_1_3.rst``) removes both
+causes without touching the layout: the testbench holds at any ``clk``
+period from 7.5 to 10 ns, and the hand-off parasitics take the LEF's via
+resistance (run V1). Run S16 (``make signoff`` in a fresh clone) rebuilt the
+grade to the same final DEF (745ce37c27aa...) and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpd125: 32 passed; not applicable: rebuilt, levels
+   signoff: release 1.2 sign-off exit 0, own checks exit 0
+
+Function figures of the grade at 8.0 ns, from S16's sign-off:
+
+==================================  ===================================================
+figure                              S16, 8.0 ns
+==================================  ===================================================
+bench runs                          16 of 16 (``core_reset`` included)
+gate-level runs                     24 of 24 (synthesized and final netlists, three
+                                    random starts and all ones)
+coverage                            99.54% of lines (436 of 438), 99.38% of branches
+                                    (161 of 162)
+mutants                             29 of 30 over all modules, 15 of 20 in control logic
+faults                              25 of 25, each caught by its named run
+latency, throughput                 10 cycles, 2 samples a cycle
+power, workload                     62.85 mW (62.82 in S14, before the testbench change)
+==================================  ===================================================
+
+The view check passed at both corners; its worst share of the tolerance is
+the slow ``in_data`` hold (in_data[10], 0.095 ns against 0.205 ns), and the
+fast ``in_data`` hold that failed in S13 and S14 now reads 0.040 ns against
+0.102 ns. Run S17, ``signoff run signoff/dpd125.toml --release`` on S16's
+build, passed with nothing open. ``signoff/pending`` is gone.
+
 Not checked
 -----------
 
-Coverage and mutants were not measured on the grade, because the unmutated
-testbench fails ``core_reset`` at 8.0 ns; the RTL is release 1.1's, measured
-at 99.5% of lines and 99.4% of branches, with 29 of 30 and 15 of 20 mutants
-caught (S10, S11). Everything that release 1.0 and 1.1 leave unchecked
-(SRAM insides, capture-mode patterns, density, a timed reset race) is
-unchecked here too.
+Until release 1.3, coverage and mutants were not measured on the grade,
+because the testbench failed ``core_reset`` at 8.0 ns; release 1.3 measures
+them (above). Everything that release 1.0 and 1.1 leave unchecked (SRAM
+insides, capture-mode patterns, density, a timed reset race) is unchecked
+here too.

@@ -29,6 +29,9 @@ G2   ``grade_125.rst``                 4      GDS (125 MHz)   +0.758  0      +0.
 S13  ``grade_125.rst``                 4      sign-off, FAIL  +0.821  0      +0.069  --        0    446,647
 S14  ``grade_125.rst``                 4      sign-off, OPEN  +0.821  0      +0.069  --        0    446,647
 S15  ``grade_125.rst``                 4      ``--release``   +0.821  0      +0.069  --        0    446,647
+S16  ``release_1_3.rst``               4      sign-off, PASS  +0.821  0      +0.069  --        0    446,647
+S17  ``release_1_3.rst``               4      ``--release``   +0.821  0      +0.069  --        0    446,647
+S18  ``release_1_3.rst``               4      ``--release``   +0.987  0      +0.084  --        0    443,033
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -54,6 +57,10 @@ layout check passed, and the checks that run the testbench failed on one run of 
 testbench at that period, which ``signoff/pending`` lists. S14 rebuilt release 1.0, the release 1.1
 ECO and the grade from a fresh clone at commit 5e62c10 (``dpd`` and ``dpd-eco`` passed, ``dpd125``
 open on the listed items), and S15 ran the release bars on the grade, which fail on those items.
+S16 rebuilt all three from a fresh clone at the release 1.3 commit, with the period-independent
+testbench and the views from the LEF's via resistance, and signed off all three (its row gives the
+grade's figures; release 1.0's and 1.1's equal S8's and S11's). S17 and S18 ran the release bars on
+the grade and on the ECO; they are release 1.3.
 
 Runs without a layout:
 
@@ -83,6 +90,17 @@ Q1        ``eco_status.rst``                the ECO netlist against the patched 
                                             changed gate fails it in 2 minutes (exit 1)
 Q2        ``eco_status.rst``                the same job through make's background start and wait;
                                             equivalent in 40 minutes
+B1        ``release_1_3.rst``               both testbenches on the RTL at 23 periods from 7.5 to 10 ns
+                                            before the review; every run passed
+B2        ``release_1_3.rst``               the review's sweeps of B1's testbenches; ``core_reset``
+                                            failed at 7.80 and 9.03 ns, the patched one also at 8.54
+                                            to 8.59 ns (R25, R26)
+B3        ``release_1_3.rst``               the same at nine periods after the fixes; 108 of 108 runs
+                                            on each testbench
+B4        ``release_1_3.rst``               dense sweeps after the fixes; ``core_reset`` at every
+                                            0.01 ns from 7.5 to 10 ns, 251 of 251 on each testbench
+B5        ``release_1_3.rst``               CI from a clean clone at commit 2f2187d; both testbenches
+                                            at eight periods, 96 of 96 runs each
 V1        ``views_V1.rst``                  the hand-off parasitics took the platform's via resistance
                                             (2 ohms) instead of the LEF's 20 ohms; fixed, views of
                                             all three configurations rebuilt, layouts unchanged

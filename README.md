@@ -67,7 +67,7 @@ manifest of the ECO's views.
 | frozen: ports, placement, pins, pin order, outline | unchanged | -- | unchanged | met |
 | cells added / removed / resized / moved | at most 23 / 0 / 0 / 0 | -- | 23 / 0 / 0 / 0 | met |
 | nets rerouted | at most 70 | -- | 63 | met |
-| equivalence of the final netlist | proved, exit 0 | proved equal to the RTL | proved equal to the reference netlist, which is proved equal to the patched RTL | met |
+| equivalence of the final netlist | proved, exit 0 | proved equal to the RTL | since release 1.3 proved equal to the patched RTL in one job (exit 0 in 39 minutes in S16; runs Q1, Q2); also equal to the reference netlist, which is proved equal to the patched RTL | met |
 | status faults caught by the bench | every one | -- | 11 of 11 (23 of 23 with release 1.0's) | met |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5/99.4%; 29/30, 15/20 | 99.5/99.4%; 29/30, 15/20 | met |
 | static IR drop | <= 3% | 0.048% | 0.048% | met |
@@ -87,16 +87,12 @@ release 1.0's flow in one setting: the DAC-side port registers are fixed next
 to the east pins, because the DAC budget is 2.35 ns (run G2).
 `runs/grade_125.rst` holds the record.
 
-**The grade is not signed off.** Its layout passes every sign-off check at
-8.0 ns, but the locked testbench fails two rounds of `core_reset` at that
-period: they raise `rst_n` 0.4 ns before a clock edge, after its own sample
-point, so its reference expects the stream one edge later than the RTL, which
-follows the specification. The testbench is locked for the grade, so the
-case is a listed miss in `signoff/pending`, together with what it stops
-(coverage, mutants, the same case at gate level, two faults whose named run
-it is) and the view check's fast `in_data` hold comparison, which is 2 ps
-outside its tolerance. Sign-off therefore reports the grade as open, not
-passed.
+**Release 1.2 did not sign the grade off.** Its layout passed every sign-off
+check at 8.0 ns, but the then locked testbench failed two rounds of
+`core_reset` at that period (they raised `rst_n` 0.4 ns before a clock edge,
+after the testbench's own sample point), and the fast timing model's `in_data`
+hold was 2 ps outside the view check's tolerance. Release 1.3 closes both
+without touching the layout (below).
 
 Release 1.2 is built from commit 5e62c10. In a fresh clone at that commit,
 with an empty `build/` and `HOME`, one `make signoff` (run S14, 107 minutes)
@@ -132,6 +128,60 @@ pins.*
 | static IR drop | <= 3% | 0.048% | 0.055% | met |
 | cells (synthesized, sign-off's count) | about 34,000 | 31,559 | 31,862 | met |
 | power (workload, typical) | reported | 58.3 mW | 62.8 mW | -- |
+
+## Release 1.3: the 125 MHz grade signed off
+
+Release 1.3 changes no RTL and no layout. The final DEFs of release 1.0,
+release 1.1 and the grade are byte-identical to release 1.2's. It changes:
+
+- The testbench holds at any `clk` period from 7.5 to 10 ns (*Goldeneye-DPD
+  testbench*, section *Clock period and stimulus timing*): every stimulus
+  time is derived from the period or moved off both clocks' edges, and a
+  guard fails any run in which the testbench changes an input inside that
+  clock's sample window (`make bench-guard-check` shows it failing on a
+  planted release). The patched testbench runs `pclk` at 19.92 ns, within 1%
+  of its 20 ns, so that the two clocks drift across each other at 8.0 ns as
+  they do at 8.695 ns. It also finds its case files beside itself, so the
+  stream runs check `STATUS` against their clamp flags under sign-off too,
+  which they had not done before.
+- Two `STATUS` outcomes of *Goldeneye-DPD interface* get bench cases, each
+  with a fault in `dpd_regs` that it catches: a read or clear during a commit
+  (run `r6`) and a clear held through `presetn` pulses (run `apb_reset`).
+- The hand-off parasitics take each via's resistance from the technology LEF,
+  as sign-off's extraction does (the platform's RC settings gave a tenth).
+  The SPEF and timing models of all three configurations supersede release
+  1.2's. The grade's fast model now lies within 0.040 ns of sign-off's `in_data`
+  hold, inside the view check's tolerance (run V1).
+- Release 1.1's ECO netlist is proved against the patched RTL in one job,
+  with both syntheses' hints (runs Q1, Q2); `make signoff` runs it beside the
+  sign-off runs.
+- A review of these changes found nine faults, rows R25 to R33 of
+  *Goldeneye-DPD design review*, all fixed.
+
+Release 1.3 is built from commit c1f79c3. In a fresh clone at that commit,
+with an empty `build/` and `HOME`, one `make signoff` (run S16, 122
+minutes) gave `SIGNOFF PASS` on `dpd`, `dpd-eco` and `dpd125`, each with its
+own checks passing, and final DEFs byte-identical to run S14's
+(613faf428de0..., f58223c1a1f3..., 745ce37c27aa...). `signoff run
+signoff/dpd125.toml --release` (run S17) and `signoff run
+signoff/dpd_eco.toml --release` (run S18) then passed with nothing open.
+`runs/release_1_3.rst` holds the record, and `runs/manifest_S16_*.rst` list
+the views of the three configurations.
+
+| target | required | release 1.1 (S16), 115 MHz | 125 MHz grade (S16), 125 MHz | status |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | pass, 32 checks, `record` compared; `--release` passed (S18) | pass, 32 checks, `record` compared; `--release` passed (S17) | met |
+| clock at slow, setup | >= 0 | +0.987 ns | +0.821 ns | met |
+| hold, every corner | >= 0 | +0.084 ns | +0.069 ns | met |
+| testbench at any `clk` period from 7.5 to 10 ns | every run passes | 108 of 108 runs at nine periods (B3); CI at eight (B5) | same testbench | met |
+| bench, gate-level runs | every run passes | 16 of 16; 24 of 24 at 8.695 ns | 16 of 16; 24 of 24 at 8.0 ns | met |
+| coverage | 90% | 99.5% of lines (436 of 438), 99.4% of branches (161 of 162) | the same | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | met |
+| faults caught by their named run | every one | 25 of 25 | 25 of 25 | met |
+| equivalence of the final netlist | proved, exit 0 | against the patched RTL in one job, exit 0 in 2,319 s; a changed gate fails it | against the patched RTL in one job, exit 0 in 15 s; a changed gate fails it | met |
+| views against sign-off's timing | within the view check's tolerance | fast `in_data` hold 0.042 of 0.097 ns | fast `in_data` hold 0.040 of 0.102 ns | met |
+| final DEF | unchanged | equal to S14's (f58223c1a1f3...) | equal to S14's (745ce37c27aa...) | met |
+| power (workload, typical) | reported | 58.3 mW | 62.9 mW | -- |
 
 ## Targets and results
 
@@ -182,20 +232,29 @@ netlist; the hand-off views at matching corners. Nothing of release 1.0 or
 shows (listed with their reasons in *Goldeneye-DPD testbench*, section
 *Surviving mutants*).
 
-The 125 MHz grade (release 1.2) leaves these open, each a row of
-`signoff/pending`:
+Nothing is on the sign-off pending list: release 1.3 signs off release 1.0,
+release 1.1 and the 125 MHz grade. Release 1.3 leaves these open, found by its
+own work and review:
 
-- The locked testbench's `core_reset` run fails at 8.0 ns in two rounds that
-  raise `rst_n` 7.6 ns after an edge (its own `rst_n` sample point, as above), so bench, gate-level simulation,
-  coverage, mutants and the faults `first_word_lost` and
-  `status_kept_by_core_reset` do not pass on the grade. A testbench that
-  sampled `rst_n` at the clock edge, or scaled its release offsets with the
-  period, would close them; the RTL needs no change.
-- The grade's fast timing model gives `in_data` up to 0.101 ns less hold than
-  sign-off's timing of the same layout, 2 ps outside the view check's
-  tolerance, because sign-off's extraction puts the fast clock tree later
-  than the flow's. The integration notes ask the chip for 0.1 ns of hold
-  margin there.
+- The patched testbench runs `pclk` at 19.92 ns, 0.4% off its stated 20 ns,
+  so that the clocks drift; the `reset_races` run keeps 20 ns. At 7.5 ns the
+  drift still leaves every read on one parity, so a mutant that toggles a
+  held read-data bit on every `clk` edge survives there; it is caught at
+  8.0, 8.695 and 10 ns. Release 1.0's testbench keeps 20 ns and is signed off
+  at 8.695 ns only.
+- A `STATUS` access reaches the core during a commit only when `presetn`
+  cuts the commit's transfer, so the case rests on that path. Whether a held
+  clear was performed once or twice does not show at the ports; the case
+  checks the outcomes that *Goldeneye-DPD interface* allows.
+- The timing models carry no derate, so they sit up to 0.042 ns under
+  sign-off's fast hold figures at `in_data` (inside the view check's
+  tolerance, which is made of sign-off's derates and table lookup).
+- Release 1.0's ECO stage (`flow/eco.tcl`) still judges the hold misses that
+  it repairs with the platform's via resistance, since changing it would
+  change the signed-off layout; sign-off judges the result with its own
+  extraction.
+- The testbench finds its case files two folders above itself; a copy of the
+  testbench elsewhere fails a stream run loudly rather than silently.
 
 Release 1.1 leaves these open:
 
@@ -205,11 +264,8 @@ Release 1.1 leaves these open:
   (qrouter) found no access point on 168 of them, with this abstract or
   release 1.0's, and openings of 0.5 um still left 11 nets unrouted. Wider
   openings were not taken.
-- Two outcomes of *Goldeneye-DPD interface* for `STATUS` are stated but not
-  tested: a clear that the APB master holds through a `presetn` pulse, and an
-  access during a commit.
-- The proof of the ECO netlist against the patched RTL takes two steps through
-  the reference netlist, because one job did not end (see *Tools*).
+- Closed in release 1.3: the two `STATUS` outcomes that had no bench case,
+  and the proof of the ECO netlist against the patched RTL in one job.
 
 Not checked by any run:
 
@@ -251,14 +307,15 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock and design checks, its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off |
+| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow (maximum RC) and fast (minimum RC), netlist, SPEF at maximum and minimum RC, SDC; checks the abstract against the layout |
 | `make eco` | release 1.1: the patched copy, its synthesis (the reference netlist), the ECO stage on release 1.0's routed database, final files, GDS and views in `build/eco/flow` |
 | `make grade` | release 1.2, the 125 MHz grade: the patched copy synthesized for 8.0 ns and laid out in `build/g125/flow` with release 1.1's pins, then final files, GDS, views and the check that its feed points are release 1.1's; add `FLOW_VARIANT=g125` to any layout target to run it on the grade |
-| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO and the 125 MHz grade, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO and the 125 MHz grade, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists (release 1.1's in one job against the patched RTL, started in the background before the first sign-off run) and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make bench-periods` | every bench run on the RTL at each `clk` period of `BENCH_PERIODS` (7.5, 8.0, 8.695 and 10 ns); `DESIGN_JSON=build/eco/design.json` runs the patched testbench |
 | `make feed-trial` | places a copy from the abstract in each allowed orientation and checks that a chip-level TopMetal2 grid joins it at the signed-off feed rows |
 | `make density-report` | the kit's density deck on the GDS, for the chip's fill step (the block carries no fill, so the deck's violations are expected) |
 | `make timing-record manifest RUN=... COMMIT=...` | after a sign-off run: its worst paths and interface margins, and the views' manifest, into `runs/` |
