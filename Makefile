@@ -35,6 +35,26 @@ FLOW_VARIANT ?=
 ifeq ($(FLOW_VARIANT),eco)
 FLOW_DIR = build/eco/flow
 endif
+
+# Release 1.4 fills the free sites of release 1.1's and the grade's routed
+# databases with decap cells. With FLOW_VARIANT=decap or decap125, the decap
+# stage and every later stage run in a folder of their own.
+DECAP_DIR = build/decap
+DECAP125_DIR = build/decap125
+ifeq ($(FLOW_VARIANT),decap)
+FLOW_DIR = $(DECAP_DIR)/flow
+export DECAP_START = build/eco/flow/final.odb
+ROUTED_PICTURE = doc/dpd_decap_routed.png
+endif
+ifeq ($(FLOW_VARIANT),decap125)
+FLOW_DIR = $(DECAP125_DIR)/flow
+export DECAP_START = $(GRADE_DIR)/flow/final.odb
+ROUTED_PICTURE = doc/dpd125_decap_routed.png
+GRADE_SETTINGS = flow/grade_g125.tcl
+export CLK_PERIOD_NS = $(GRADE_PERIOD)
+export FLOW_GRADE = g125
+export PIN_SOURCE_DEF = build/flow/1_floorplan.def
+endif
 FLOW_DIR ?= build/flow
 FLOW_INPUT ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
@@ -169,6 +189,9 @@ export ECO_START = build/flow/final.odb
 CLOCK_REPORT_PINS = u_regs.status*/CLK
 $(FLOW_DIR)/12_eco.odb: flow/eco_status.tcl $(ECO_START) $(FLOW_COMMON) FORCE
 	$(call run-stage,12_eco,flow/eco_status.tcl)
+else ifneq ($(DECAP_START),)
+$(FLOW_DIR)/12_eco.odb: flow/decap.tcl $(DECAP_START) $(FLOW_COMMON) FORCE
+	$(call run-stage,12_eco,flow/decap.tcl)
 else
 $(FLOW_DIR)/12_eco.odb: flow/eco.tcl $(FLOW_DIR)/11_fill.odb $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call run-stage,12_eco,flow/eco.tcl)
@@ -282,8 +305,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources grade-power-sources own-checks views-check
 
-signoff: synth views final clock-reports routed-clock-reports power-sources eco grade
-	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs $(GRADE_FLOW)/logs
+signoff: synth views final clock-reports routed-clock-reports power-sources eco grade decap decap125
+	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs $(GRADE_FLOW)/logs $(DECAP_FLOW)/logs $(DECAP125_FLOW)/logs
 	$(MAKE) --no-print-directory eco-equivalence-start
 	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
@@ -291,11 +314,19 @@ signoff: synth views final clock-reports routed-clock-reports power-sources eco 
 	$(MAKE) --no-print-directory own-checks-eco; echo $$? > $(ECO_FLOW)/logs/own_checks.status
 	$(SIGNOFF) run signoff/dpd125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(GRADE_FLOW)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks-g125; echo $$? > $(GRADE_FLOW)/logs/own_checks.status
-	@echo "signoff: release 1.0 sign-off exit $$(cat $(FLOW_DIR)/logs/signoff.status), own checks exit $$(cat $(FLOW_DIR)/logs/own_checks.status)"
-	@echo "signoff: release 1.1 sign-off exit $$(cat $(ECO_FLOW)/logs/signoff.status), own checks exit $$(cat $(ECO_FLOW)/logs/own_checks.status)"
-	@echo "signoff: release 1.2 sign-off exit $$(cat $(GRADE_FLOW)/logs/signoff.status), own checks exit $$(cat $(GRADE_FLOW)/logs/own_checks.status)"
+	$(SIGNOFF) run signoff/dpd_decap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(DECAP_FLOW)/logs/signoff.status
+	$(MAKE) --no-print-directory own-checks-decap; echo $$? > $(DECAP_FLOW)/logs/own_checks.status
+	$(SIGNOFF) run signoff/dpd125_decap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(DECAP125_FLOW)/logs/signoff.status
+	$(MAKE) --no-print-directory own-checks-decap125; echo $$? > $(DECAP125_FLOW)/logs/own_checks.status
+	@echo "signoff: release 1.0 (dpd) sign-off exit $$(cat $(FLOW_DIR)/logs/signoff.status), own checks exit $$(cat $(FLOW_DIR)/logs/own_checks.status)"
+	@echo "signoff: release 1.1 (dpd-eco) sign-off exit $$(cat $(ECO_FLOW)/logs/signoff.status), own checks exit $$(cat $(ECO_FLOW)/logs/own_checks.status)"
+	@echo "signoff: 125 MHz grade (dpd125) sign-off exit $$(cat $(GRADE_FLOW)/logs/signoff.status), own checks exit $$(cat $(GRADE_FLOW)/logs/own_checks.status)"
+	@echo "signoff: release 1.4 (dpd-decap) sign-off exit $$(cat $(DECAP_FLOW)/logs/signoff.status), own checks exit $$(cat $(DECAP_FLOW)/logs/own_checks.status)"
+	@echo "signoff: release 1.4 (dpd125-decap) sign-off exit $$(cat $(DECAP125_FLOW)/logs/signoff.status), own checks exit $$(cat $(DECAP125_FLOW)/logs/own_checks.status)"
 	@for status in $(FLOW_DIR)/logs/signoff.status $(FLOW_DIR)/logs/own_checks.status $(ECO_FLOW)/logs/signoff.status \
-	    $(ECO_FLOW)/logs/own_checks.status $(GRADE_FLOW)/logs/signoff.status $(GRADE_FLOW)/logs/own_checks.status; do \
+	    $(ECO_FLOW)/logs/own_checks.status $(GRADE_FLOW)/logs/signoff.status $(GRADE_FLOW)/logs/own_checks.status \
+	    $(DECAP_FLOW)/logs/signoff.status $(DECAP_FLOW)/logs/own_checks.status \
+	    $(DECAP125_FLOW)/logs/signoff.status $(DECAP125_FLOW)/logs/own_checks.status; do \
 	    test $$(cat $$status) -eq 0 || exit 1; \
 	done
 
@@ -448,6 +479,82 @@ own-checks-g125:
 	$(GRADE_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd125
 	@head -n 1 $(GRADE_FLOW)/reports/final_func_slow_iir_loop.rpt
 
+# Release 1.4: decap cells in the free sites of release 1.1 and of the grade
+# The decap stage runs on each routed database, and the final stage, views and
+# reports follow in the variant's folder. The timing netlist must equal the
+# start's, since the stage adds no cell with a signal pin.
+DECAP_FLOW = $(DECAP_DIR)/flow
+DECAP125_FLOW = $(DECAP125_DIR)/flow
+DECAP_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=decap SIM_DIR=$(DECAP_DIR)/sim
+DECAP125_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=decap125 SIM_DIR=$(DECAP125_DIR)/sim
+DECAP_NETLIST = $(abspath $(DECAP_FLOW)/final.v)
+DECAP125_NETLIST = $(abspath $(DECAP125_FLOW)/final.v)
+
+# Decap capacitance that each period needs, in pF
+# From *Goldeneye-DPD specification*, section *Power integrity*.
+DECAP_REQUIRED_PF = PLACEHOLDER
+DECAP125_REQUIRED_PF = PLACEHOLDER
+
+.PHONY: decap decap125 decap-budget decap125-budget own-checks-decap own-checks-decap125
+
+decap: eco
+	$(DECAP_MAKE) views final routed-clock-reports
+	$(MAKE) --no-print-directory decap-budget
+
+decap125: grade
+	$(DECAP125_MAKE) views final routed-clock-reports
+	$(MAKE) --no-print-directory decap125-budget
+
+decap-budget:
+	python3 scripts/decap_budget.py --def $(DECAP_FLOW)/final.def --required-pf $(DECAP_REQUIRED_PF) \
+	    --report $(DECAP_FLOW)/reports/decap_budget.rst
+	python3 scripts/decap_budget.py --def $(DECAP_FLOW)/final.def --required-pf $(DECAP_REQUIRED_PF) --self-test
+
+decap125-budget:
+	python3 scripts/decap_budget.py --def $(DECAP125_FLOW)/final.def --required-pf $(DECAP125_REQUIRED_PF) \
+	    --report $(DECAP125_FLOW)/reports/decap_budget.rst
+	python3 scripts/decap_budget.py --def $(DECAP125_FLOW)/final.def --required-pf $(DECAP125_REQUIRED_PF) --self-test
+
+own-checks-decap:
+	$(MAKE) --no-print-directory decap-budget
+	cmp $(ECO_FLOW)/final.v $(DECAP_FLOW)/final.v && echo "decap: $(DECAP_FLOW)/final.v equals release 1.1's"
+	$(DECAP_MAKE) scan-shift NETLIST=$(DECAP_FLOW)/final.v
+	$(DECAP_MAKE) scan-shift-fault NETLIST=$(DECAP_FLOW)/final.v
+	$(SOURCE_MAKE) xprop NETLIST=$(DECAP_NETLIST) SIM_DIR=build/sim_decap
+	$(SOURCE_MAKE) crossing SIM_DIR=build/sim_decap
+	$(SOURCE_MAKE) netlist-latency NETLIST=$(DECAP_NETLIST) SIM_DIR=build/sim_decap
+	$(MAKE) --no-print-directory equivalence-netlists REFERENCE=$(ECO_REFERENCE) NETLIST=$(DECAP_FLOW)/final.v \
+	    EQ_DIR=$(DECAP_DIR)/eq_final
+	$(MAKE) --no-print-directory equivalence-netlists-fault REFERENCE=$(ECO_REFERENCE) NETLIST=$(DECAP_FLOW)/final.v \
+	    EQ_FAULT_DIR=$(DECAP_DIR)/eq_fault TAMPER_INSTANCE=eco_cell_read_00c
+	$(DECAP_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd-decap
+	@head -n 1 $(DECAP_FLOW)/reports/final_func_slow_iir_loop.rpt
+
+own-checks-decap125:
+	$(MAKE) --no-print-directory decap125-budget
+	cmp $(GRADE_FLOW)/final.v $(DECAP125_FLOW)/final.v && echo "decap: $(DECAP125_FLOW)/final.v equals the grade's"
+	$(DECAP125_MAKE) scan-shift NETLIST=$(DECAP125_FLOW)/final.v
+	$(DECAP125_MAKE) scan-shift-fault NETLIST=$(DECAP125_FLOW)/final.v
+	$(SOURCE_MAKE) xprop NETLIST=$(DECAP125_NETLIST) SIM_DIR=build/sim_decap125
+	$(SOURCE_MAKE) crossing SIM_DIR=build/sim_decap125
+	$(SOURCE_MAKE) netlist-latency NETLIST=$(DECAP125_NETLIST) SIM_DIR=build/sim_decap125 BENCH_PERIOD_NS=$(GRADE_PERIOD)
+	$(GRADE_MAKE) equivalence NETLIST=$(DECAP125_FLOW)/final.v EQ_DIR=$(DECAP125_DIR)/eq_final
+	$(GRADE_MAKE) equivalence-fault NETLIST=$(DECAP125_FLOW)/final.v EQ_FAULT_DIR=$(DECAP125_DIR)/eq_fault
+	$(DECAP125_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd125-decap
+	@head -n 1 $(DECAP125_FLOW)/reports/final_func_slow_iir_loop.rpt
+
+# Map of logic, decap cells and fillers over each decap layout
+.PHONY: decap-maps
+
+decap-maps:
+	@for variant in decap decap125; do \
+	    python3 scripts/decap_map.py --def build/$$variant/flow/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        --lef $(SRAM_DIR)/lef/$(SRAM_CELL).lef --scale 2 --out build/$$variant/flow/decap_map.ppm || exit 1; \
+	    MAGICK_THREAD_LIMIT=$(THREADS) magick build/$$variant/flow/decap_map.ppm -colors 8 \
+	        PNG8:doc/dpd$${variant#decap}_decap_map.png || exit 1; \
+	done
+	@ls -l doc/dpd_decap_map.png doc/dpd125_decap_map.png
+
 # Density of the block's layers, with the kit's density deck
 # The block carries no fill, so the deck reports violations; this target
 # reports each layer's density for the chip's fill step and fails only if the
@@ -512,9 +619,9 @@ SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods
+.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap
 
-ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods
+ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -544,6 +651,12 @@ ci-g125: grade-source build/flow/1_floorplan.odb
 	$(GRADE_MAKE) ci-flow
 	$(GRADE_MAKE) equivalence NETLIST=$(GRADE_FLOW)/6_detail_place.v EQ_DIR=$(CI_DIR)/g125_eq
 	$(SIGNOFF) run signoff/dpd125.toml -j $(THREADS) --early $(GRADE_FLOW)/6_detail_place.def --out $(CI_DIR)/g125_early
+
+# Release 1.4's configurations: lock and design checks (their layouts need the
+# routed databases, which CI does not build)
+ci-decap: grade-source
+	$(SIGNOFF) run signoff/dpd_decap.toml -j $(THREADS) --only lock,design --out $(CI_DIR)/decap
+	$(SIGNOFF) run signoff/dpd125_decap.toml -j $(THREADS) --only lock,design --out $(CI_DIR)/decap125
 
 # Both testbenches on their RTL at every supported clk period, and the input
 # guard seen failing on a planted release

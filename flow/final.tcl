@@ -10,9 +10,12 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 puts "final: wrote $build_dir/final.odb and .def"
 
-# Write the netlist without the filler cells
-write_verilog -remove_cells $fill_cells $build_dir/final.v
-puts "final: wrote $build_dir/final.v"
+# Netlists
+# The timing netlist leaves out fillers and decap cells, which have no signal
+# pin; the LVS netlist keeps the decap cells, which hold devices.
+write_verilog -remove_cells [concat $fill_cells $decap_cells] $build_dir/final.v
+write_verilog -remove_cells $fill_cells $build_dir/final_lvs.v
+puts "final: wrote $build_dir/final.v and final_lvs.v"
 
 # Extract the routed wires with each via's resistance from the technology LEF
 # (flow/cut_resistance.tcl, run V1 in the records)

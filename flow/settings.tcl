@@ -144,6 +144,7 @@ set route_threads 8
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # ECO on extracted wires
 set eco_setup_margin 0.02
