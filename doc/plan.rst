@@ -631,6 +631,235 @@ of its TopMetal2 straps with the block's TopMetal1 straps (*Goldeneye-DPD
 integration notes*, section *Supply*), in any of the four allowed
 orientations.
 
+Power integrity
+---------------
+
+Release 1.4 places the kit's decap cells (``sg13g2_decap_4`` and
+``sg13g2_decap_8``) in the free row sites of release 1.1 and of the 125 MHz
+grade. This section sizes the capacitance that they must add. Every figure in
+it is an estimate that rests on the assumptions listed at its end. No dynamic
+drop analysis has been run on either layout.
+
+A decap cell sits between ``VDD`` and ``VSS``. The charge that the logic draws
+from ``VDD`` in a cycle returns through ``VSS`` in the same cycle, so the
+charge, the droop and the capacitance below hold for each rail, and one
+capacitance serves both.
+
+Charge per cycle
+~~~~~~~~~~~~~~~~
+
+The workload power is that of sign-off's power check on the release 1.3
+layouts, configurations ``dpd-eco`` and ``dpd125`` (the recorded figures that
+run S16 compared with). It is computed at the typical corner (1.2 V, 25 C)
+with the activity of the testbench's workload. The check's table per instance
+gives the four SRAMs apart, and they are left out of the budget because each
+macro carries its own decoupling. The charge that the standard cells draw in
+one ``clk`` cycle is their power times the period, divided by 1.2 V.
+
+==================  ======================  ======================
+figure              115 MHz (release 1.1)   125 MHz (grade)
+==================  ======================  ======================
+period              8.695 ns                8.0 ns
+workload power      58.30 mW                62.85 mW
+four SRAMs          35.34 mW                38.41 mW
+standard cells      22.96 mW                24.44 mW
+charge per cycle    166.4 pC                163.0 pC
+mean current        19.1 mA                 20.4 mA
+==================  ======================  ======================
+
+Current profile
+~~~~~~~~~~~~~~~
+
+The charge is not drawn evenly over the cycle. At the typical corner the
+clock tree reaches the flip-flops about 0.9 ns after the edge at the pin
+(sign-off's mean arrival is 0.91 ns at 115 MHz and 0.90 ns at 125 MHz), and
+the clock tree and the flip-flops take 60% of the standard cells' power (3.68
+and 10.18 mW of 22.96 mW at 115 MHz). Most of the rest is drawn by the logic
+that settles behind them. The budget therefore takes the current as a
+triangular pulse that starts at the clock edge and ends 3.0 ns later, at
+either period.
+
+Within one cycle the chip's supply, through its TopMetal2 grid and the
+package, is taken to deliver only the mean current. The charge of the pulse
+above the mean current must then come from capacitance inside the block. For
+a triangle of width ``t_p`` in a period ``T``, that share of the charge is
+``(1 - t_p / 2T)^2``.
+
+====================================  ===========  ===========
+figure                                8.695 ns     8.0 ns
+====================================  ===========  ===========
+pulse width, share of the cycle       34.5%        37.5%
+peak current                          110.9 mA     108.6 mA
+share from local capacitance          0.685        0.660
+charge from local capacitance         113.9 pC     107.6 pC
+====================================  ===========  ===========
+
+The share changes slowly with the pulse width. A pulse of 1.5 ns raises it to
+0.83 at 8.695 ns.
+
+Droop budget
+~~~~~~~~~~~~
+
+The cells are timed at the slow corner, 1.08 V, which leaves 120 mV between
+``VDD`` and ``VSS`` at a cell against the nominal 1.2 V. The specification's
+static drop of 3% on each rail takes 72 mV of it, because the drops of the
+two rails add at a cell. Of the 48 mV left, half is kept for the chip (the
+tolerance of its supply, the package and the drop of its own grid above the
+block). The other half, 24 mV, is the block's dynamic droop. The ``VDD`` and
+``VSS`` straps alternate at one pitch, so the droop is split equally between
+the rails.
+
+=======================================  ===============  =========
+share                                    ``VDD`` to       each rail
+                                         ``VSS``
+=======================================  ===============  =========
+nominal less the slow corner             120 mV           60 mV
+block static drop, 3% on each rail       72 mV            36 mV
+chip supply, package and grid            24 mV            12 mV
+block dynamic droop                      24 mV            12 mV
+=======================================  ===============  =========
+
+The budget is held to the static limit rather than to release 1.1's measured
+drop (0.58 mV on ``VDD``), so that it holds for any layout that meets the
+limit. If you give the block a larger share of the droop, the capacitance
+below scales with its inverse.
+
+Capacitance needed
+~~~~~~~~~~~~~~~~~~
+
+The local capacitance must deliver the charge of the pulse within the droop,
+so it is the local charge divided by 24 mV. Part of it is already in the
+block. A net that does not switch in a cycle is held at one rail by its
+driver, and its wire and the gates of its loads then act as capacitance
+between the rails. The typical parasitics and the workload activity of the
+same power check were summed over every net, with the Liberty input
+capacitance of the loads at the typical corner. Each net's capacitance is
+weighted by the share of cycles in which it does not switch to give the idle
+figure.
+
+============================================  ===========  ===========
+figure                                        115 MHz      125 MHz
+============================================  ===========  ===========
+wire capacitance                              191.8 pF     185.6 pF
+input pin capacitance                         284.0 pF     286.8 pF
+idle in a mean cycle                          380.4 pF     379.8 pF
+============================================  ===========  ===========
+
+The budget counts half of the idle figure, because only the part of a held
+net's capacitance that faces the opposite rail decouples. The n-wells, the
+cells' internal nodes and their drain junctions are not counted, which errs
+towards more decap.
+
+============================================  ===========  ===========
+figure                                        8.695 ns     8.0 ns
+============================================  ===========  ===========
+local capacitance needed                      4,747 pF     4,482 pF
+intrinsic capacitance counted                 190 pF       190 pF
+net capacitance from decap cells, per rail    4,557 pF     4,292 pF
+============================================  ===========  ===========
+
+Decap cells
+~~~~~~~~~~~
+
+Each decap cell is an NMOS transistor with its gate on ``VDD`` and a PMOS
+transistor with its gate on ``VSS``, each with source, drain and body on the
+other rail. Both channels are inverted, so the whole gate area lies between
+the rails. The device sizes are those of the kit's cell netlist (*IHP SG13G2
+standard cell library*, CDL netlist, cells ``sg13g2_decap_4`` and
+``sg13g2_decap_8``) and the cell sizes those of its LEF. The oxide
+capacitance comes from the kit's low-voltage MOS models (*IHP SG13G2 ngspice
+models*, library SG13G2_dev, PSP 103.6, models ``sg13_lv_nmos`` and
+``sg13_lv_pmos``), whose
+oxide thickness ``TOXO`` is 2.2404 nm (NMOS) and 1.9704 nm (PMOS) with a
+relative permittivity of 3.9. That gives 15.41 fF/um2 and 17.52 fF/um2.
+
+==================  ==============  ===========  =============  =============  =========  =============  =============  ========
+cell                size (um)       area (um2)   NMOS W x L     PMOS W x L     oxide      simulated,     simulated,     used
+                                                 (um)           (um)                      1.2 V, 25 C    1.08 V, 125 C
+==================  ==============  ===========  =============  =============  =========  =============  =============  ========
+``sg13g2_decap_4``  1.92 x 3.78     7.26         0.42 x 1.0     1.0 x 1.0      24.0 fF    17.9 fF        17.1 fF        17.1 fF
+``sg13g2_decap_8``  3.36 x 3.78     12.70        0.84 x 1.0     2.0 x 1.0      48.0 fF    35.5 fF        33.8 fF        33.8 fF
+==================  ==============  ===========  =============  =============  =========  =============  =============  ========
+
+The oxide figure is an upper bound, because it leaves out the depletion of
+the gate and the depth of the inversion charge, which the PSP model includes.
+A small-signal simulation of the cell netlist with the kit's models (ngspice
+45, at 10 MHz, typical and slow MOS corners) gives 74% of it at the typical
+corner and 70% at the slow one. It was run
+for this estimate and is not part of the repository's flow. The budget uses
+the simulated figure at the slow corner, the lowest of the three. Each
+``sg13g2_decap_8`` leaks 0.79 nW in the kit's Liberty at the typical corner,
+or about 0.1 mW for the count below.
+
+Decap count
+~~~~~~~~~~~
+
+``sg13g2_decap_8`` gives 2.66 fF/um2 against 2.36 fF/um2 for
+``sg13g2_decap_4``, so the budget is counted in ``sg13g2_decap_8`` cells.
+
+============================================  ===========  ===========
+figure                                        8.695 ns     8.0 ns
+============================================  ===========  ===========
+``sg13g2_decap_8`` cells for the net figure   134,800      127,000
+their area                                    1.71 mm2     1.61 mm2
+============================================  ===========  ===========
+
+For comparison, the core less the four SRAMs and release 1.1's standard cells
+(1,946,793 less 602,601 less 443,033 um2) leaves about 0.90 mm2, before the
+SRAM halos are taken out. The budget is therefore larger than the free sites
+can hold at either period. Release 1.4's decap stage found 0.82 mm2 of free
+sites in release 1.1 and filled 94.8% of them with 2,058 pF of decap (2,050
+pF in the grade), about 45% of the budget (run D1 in *Runs*). Most of it lies
+away from the dense logic, in the corners and the channel between the SRAMs:
+counted only up to each 75.6 um tile's share of the requirement, by its
+standard-cell area, 1,011 pF (22%) sits in the tile that it serves. Under the
+assumptions below, the decap placed holds the droop to about 51 mV (48 mV in
+the grade) at best, against the 24 mV budgeted. The shortfall is an open item
+of release 1.4.
+
+Checking a layout
+~~~~~~~~~~~~~~~~~
+
+``scripts/decap_budget.py`` reads the ``COMPONENTS`` section of a DEF, counts
+the placed decap cells by master, totals their capacitance with the figures
+used above, and compares the total on each rail with the net figure of
+*Capacitance needed* that you pass with ``--required-pf``. It exits 0 when the
+decap meets the figure and 1 when it is short. It exits 2 when the DEF cannot
+be read, has no ``COMPONENTS`` section or no placed cell, or holds a decap
+master without a figure. With ``--lef`` it also gives the decap that lies in
+the 75.6 um tile of the logic that it serves, counted up to each tile's share
+of the requirement by standard-cell area; that figure is reported, not
+judged. With ``--pending`` and ``--key``, a shortfall listed as an open item
+passes as open only while the placed decap holds the open item's figure
+(``--floor-pf``), and a listed item whose budget is met fails until its row is
+removed. ``--self-test`` runs the check on a copy of the DEF with every decap
+removed and requires exit 1, compares the counts by master with a plain count
+of the DEF's text, and requires the verdict to turn between 0.999 and 1.001
+times the placed figure. ``--report`` writes the figures as a table for the
+records. Release 1.1's final DEF, which holds no decap, gives 0 pF placed and
+exit 1.
+
+Assumptions
+~~~~~~~~~~~
+
+* The workload's mean charge per cycle at the typical corner stands for
+  every cycle, although a busier cycle draws more. The activity comes from a
+  simulation without cell delays, so glitches are left out. At the slow
+  corner's lower voltage the charge per cycle would be smaller.
+* The SRAMs carry their own decoupling and draw nothing from the decap cells.
+* The current is a triangular pulse that starts at the clock edge and ends
+  3.0 ns later, and the chip's supply delivers only the mean current within a
+  cycle. The local capacitance is recharged before the next edge.
+* The 120 mV between the nominal supply and the slow corner is shared as
+  72 mV of static drop (3% on each rail), 24 mV for the chip and 24 mV of
+  dynamic droop, split equally between ``VDD`` and ``VSS``.
+* Half of the capacitance of nets that do not switch in a mean cycle
+  decouples. The n-wells, the cells' internal nodes and the drain junctions
+  are not counted.
+* Each decap cell gives its simulated capacitance at the slow corner.
+* The decap is spread with the logic that it serves, so the rail resistance
+  between a cell and its decap is neglected.
+
 Units
 -----
 

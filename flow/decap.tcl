@@ -342,6 +342,101 @@ if {[dict get $probes cell] == 0 || [dict get $probes wire] == 0 || [dict get $m
     error "decap: the site query fails its probes"
 }
 
+# The spacing at the rule's edge
+# An obstacle 0.16 um wide beside one finger of a decap_8, clear of its other
+# fingers, must be refused 0.01 um inside the kit's rule and passed 0.01 um
+# outside it, beside a narrow finger (M1.b, 0.18 um) and a wide one (M1.e,
+# 0.22 um). The rule values are written here apart from the query's own.
+set rule_narrow [expr {round(0.18 * $dbu)}]
+set rule_wide [expr {round(0.22 * $dbu)}]
+proc clipped_fingers {master x y orient} {
+    global row_height rail_half
+    set fingers {}
+    foreach box [master_metal1 $master $orient] {
+        lassign $box xl yl xh yh
+        set yl [expr {max($y + $yl, $y + $rail_half)}]
+        set yh [expr {min($y + $yh, $y + $row_height - $rail_half)}]
+        if {$yh > $yl} {
+            lappend fingers [list [expr {$x + $xl}] $yl [expr {$x + $xh}] $yh]
+        }
+    }
+    return $fingers
+}
+
+proc box_gap {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    return [expr {max($bxl - $axh, $axl - $bxh, $byl - $ayh, $ayl - $byh)}]
+}
+
+proc edge_probe {master x y orient wide} {
+    global obstacles obstacle_count dbu
+    set fingers [clipped_fingers $master $x $y $orient]
+    set width [expr {round(0.16 * $dbu)}]
+    set step [expr {round(0.01 * $dbu)}]
+    foreach finger $fingers {
+        lassign $finger fxl fyl fxh fyh
+        set finger_wide [expr {min($fxh - $fxl, $fyh - $fyl) >= $::wide_width}]
+        if {$finger_wide != $wide} {
+            continue
+        }
+        set space [expr {$wide ? $::rule_wide : $::rule_narrow}]
+        foreach side {right left} {
+            set results {}
+            foreach gap [list [expr {$space - $step}] [expr {$space + $step}]] {
+                if {$side eq "right"} {
+                    set obstacle [list [expr {$fxh + $gap}] $fyl [expr {$fxh + $gap + $width}] $fyh]
+                } else {
+                    set obstacle [list [expr {$fxl - $gap - $width}] $fyl [expr {$fxl - $gap}] $fyh]
+                }
+                # Clear of every other finger by more than the wide spacing
+                set clear 1
+                foreach other $fingers {
+                    if {$other ne $finger && [box_gap $obstacle $other] <= $::space_wide + $step} {
+                        set clear 0
+                    }
+                }
+                if {!$clear} {
+                    break
+                }
+                set saved $obstacles
+                set saved_count $obstacle_count
+                set obstacles [dict create]
+                add_obstacle {*}$obstacle probe
+                lappend results [conflict $master $x $y $orient]
+                set obstacles $saved
+                set obstacle_count $saved_count
+            }
+            if {[llength $results] == 2} {
+                return [list $space {*}$results]
+            }
+        }
+    }
+    return {}
+}
+
+set edge_failures 0
+set edge_run [lindex $runs 0]
+foreach wide {0 1} {
+    set result [edge_probe $probe_master [lindex $edge_run 1] [lindex $edge_run 0] \
+        [lindex [dict get $rows [lindex $edge_run 0]] 0] $wide]
+    if {$result eq ""} {
+        puts "decap: FAIL no place for a probe beside a [expr {$wide ? "wide" : "narrow"}] finger"
+        incr edge_failures
+        continue
+    }
+    lassign $result space inside outside
+    puts "decap: probe beside a [expr {$wide ? "wide" : "narrow"}] finger: at [microns [expr {$space - round(0.01 * $dbu)}]] um\
+        [expr {$inside eq "" ? "passed" : "refused"}], at [microns [expr {$space + round(0.01 * $dbu)}]] um\
+        [expr {$outside eq "" ? "passed" : "refused"}]"
+    if {$inside eq "" || $outside ne ""} {
+        incr edge_failures
+    }
+}
+if {$edge_failures > 0} {
+    error "decap: the site query fails $edge_failures probes at the rule's edge"
+}
+
 # Decaps, the wider first, from the left of each run
 set decap_masters {}
 foreach name $decap_cells {

@@ -12,9 +12,10 @@ puts "final: wrote $build_dir/final.odb and .def"
 
 # Netlists
 # The timing netlist leaves out fillers and decap cells, which have no signal
-# pin; the LVS netlist keeps the decap cells, which hold devices.
+# pin. The LVS netlist keeps the decap cells, which hold devices, and gives
+# every cell its supply pins.
 write_verilog -remove_cells [concat $fill_cells $decap_cells] $build_dir/final.v
-write_verilog -remove_cells $fill_cells $build_dir/final_lvs.v
+write_verilog -include_pwr_gnd -remove_cells $fill_cells $build_dir/final_lvs.v
 puts "final: wrote $build_dir/final.v and final_lvs.v"
 
 # Extract the routed wires with each via's resistance from the technology LEF

@@ -10,6 +10,7 @@ VIEWS = [
     ("dpd.gds", "layout, merged with the kit's cells and the SRAMs"),
     ("dpd.lef", "abstract"),
     ("dpd.v", "final netlist"),
+    ("dpd_lvs.v", "netlist for LVS: supply pins, decap cells"),
     ("dpd_max.spef", "parasitics, maximum RC"),
     ("dpd_min.spef", "parasitics, minimum RC"),
     ("dpd_slow.lib", "timing model, slow corner with maximum RC"),
