@@ -1,5 +1,5 @@
 # Decap cells placed as a stock fill step would, on a routed database
-# Run only to show which rule such a fill breaks (run C1 in the records). Its
+# Run only to show which rule such a fill breaks (run H1 in the records). Its
 # result is not handed off.
 
 source [file join [file dirname [info script]] common.tcl]

@@ -5,7 +5,9 @@ load_stage 10_detail_route
 run_hook fill
 
 # Fill the gaps in the rows
-# Decap cells are left out, because the kit's rule M1.b fails beside them.
+# Release 1.0 was filled with fillers alone. Decap cells placed after routing
+# break no rule of the router or of the kit's deck on this layout (run H1), and
+# release 1.4 adds them to the handed-off layouts in a stage of its own.
 filler_placement $fill_cells
 connect_supplies
 check_placement
