@@ -495,7 +495,7 @@ DECAP125_NETLIST = $(abspath $(DECAP125_FLOW)/final.v)
 # From *Goldeneye-DPD specification*, section *Power integrity*.
 DECAP_REQUIRED_PF = 4557
 DECAP125_REQUIRED_PF = 4292
-# Decap placed by release 1.4 (run D1), the figure of the open items in
+# Decap placed by release 1.4 (run J1), the figure of the open items in
 # signoff/pending; a layout with less fails the budget check outright.
 DECAP_FLOOR_PF = 2057.9
 DECAP125_FLOOR_PF = 2049.7

@@ -223,3 +223,55 @@ mutant of the core's read-data register survived at 8.0 ns, where ``clk``
 and ``pclk`` lock 5 to 2 (fixed: the patched testbench runs ``pclk`` at
 19.92 ns, within 1% of its period, so that the two clocks drift across each
 other).
+
+Release 1.4: decap cells in release 1.1 and the 125 MHz grade
+---------------------------------------------------------------
+
+A reviewer with no part in the change had the requirements, the decap stage
+and its settings, the two sign-off configurations and the new section
+*Power integrity* of *Goldeneye-DPD specification* with its check. The
+reviewer worked cases through them: a decap beside each kind of neighbour
+(the library's Metal1 closest to a cell edge is ``sg13g2_and2_1``'s pin A at
+0.105 um, leaving 0.235 um to a decap's finger), beside another decap in both
+orders (0.26 to 0.34 um), fillers, tie cells, the SRAM halos (the nearest
+decap is 20.11 um from each SRAM) and the row ends; sites under the router's
+Via1 (all 121,483 are seen; the router draws no Metal1 wire, and its patches
+are on Metal2 to Metal4); the stage's spacing against the technology LEF and
+the kit's rules M1.b and M1.e (conservative in every case tried); a Metal1
+separation check of its own on both GDS files (no gap below 0.22 um but the
+decaps' own rails meeting their neighbours'; the check itself fails on a
+line planted 0.15 um and 0.20 um from a finger); the router's checker on a
+decap moved 120 nm towards an ``sg13g2_and2_1`` (one Metal Spacing marker);
+the budget's arithmetic at both periods (every figure reproduced, and the
+decap capacitance by a simulation of its own: 17.07 and 33.77 fF at the slow
+corner); and the start cells, nets and special nets against the start
+databases (unchanged). The faults below were shown.
+
+=====  ========  =====================================================  ===========================================  ==========================================
+id     severity  failing case                                           fix                                          covered by
+=====  ========  =====================================================  ===========================================  ==========================================
+R34    serious   the budget assumed the decap spread with the logic,    the check also gives the decap in the        the check's output in the release
+                 but half of it (1,030 pF) lies in tiles under 10%      75.6 um tile of the logic that it serves,    run (1,011 pF, 22%, and 1,044 pF, 24%
+                 row use, and only 1,011 pF of 4,557 pF sits in the     counted up to the tile's share by cell       for the grade); the specification and
+                 tile whose logic it serves; the droop of about 51 mV   area; the specification and the open         the open items name it
+                 was therefore too low                                  items say that the droop is a lower bound
+R35    serious   a layout with no decap passed the budget step: a       an open shortfall passes only while the      a DEF without decap and a copy of the
+                 listed shortfall needed only its key, and the          placed figure holds the open item's          check with the decap_8 figure 100 times
+                 self-test only failed a DEF without decap, so a        (``--floor-pf``); the self-test compares     too low both fail (0 pF and 126.6 pF
+                 decap_8 figure 100 times too low still passed          the counts with the DEF's text and turns     below 2,057.9 pF), run H2
+                                                                        the verdict at 0.999 and 1.001 times the
+                                                                        placed figure
+R36    serious   the netlist that kept the decap cells had no supply    written with every cell's supply pins and    the views of the release run; the
+                 pins and was not handed off, so 127,958 devices of     handed off as ``dpd_lvs.v``; the             integration notes' hand-off table
+                 the GDS were in no handed-off netlist, and the         integration notes say which netlist serves
+                 integration notes still said the rows hold no decap    which check
+R37    minor     the stage's spacing query never refused a site, and    probes at the rule's edge: an obstacle       run H2: a copy of the stage with the
+                 its probes overlapped shapes, so they passed with      0.01 um inside M1.b and M1.e beside a        narrow spacing at 0.10 um fails the
+                 both spacings at 0.10 um; the stock fill's record      narrow and a wide finger must be refused,    edge probe; the stock fill's record is
+                 named run C1, which is the scan shift run              0.01 um outside passed, with the rule        run H1
+                                                                        values written apart from the query's
+=====  ========  =====================================================  ===========================================  ==========================================
+
+Two figures of the new section were corrected as well: the core is
+1,946,793 um2, and the simulated decap capacitance is 74% of the oxide
+figure at the typical corner and 70% at the slow one.

@@ -101,6 +101,47 @@ the earlier ones, so the floorplan, the chip's routing and its constraints
 stand. *Runs* lists every view of the three configurations of release 1.3 with
 its SHA-256 (run S16).
 
+Release 1.4: decap cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 fills the free row sites of release 1.1 and of the 125 MHz grade
+with the kit's decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``),
+about 64,000 in each, in a stage that starts from each handed-off routed
+layout. ``make decap`` writes the 115 MHz views into
+``build/decap/flow/views`` and ``make decap125`` the 125 MHz views into
+``build/decap125/flow/views``. They supersede the views of release 1.1 and of
+the grade. No cell, wire, pin or strap of those layouts moved or changed, and
+no net was routed again (sign-off's frozen check), so a floorplan and chip
+routing made for them stand. Per view:
+
+===================  ==========================================================
+view                 against release 1.1 or the grade
+===================  ==========================================================
+``dpd.gds``          decap cells where fillers stood, all else as before
+``dpd.lef``,         byte-identical
+``dpd.v``,
+``dpd_func.sdc``,
+``dpd_shift.sdc``
+``dpd_lvs.v``        new: every cell with its supply pins, decap cells
+                     included, for LVS against ``dpd.gds``
+``dpd_max.spef``,    extracted again: the decap cells' Metal1 lies under the
+``dpd_min.spef``,    signal wires and adds a little capacitance to them
+``dpd_slow.lib``,
+``dpd_fast.lib``
+===================  ==========================================================
+
+Time the block with ``dpd.v`` and the models or parasitics; it holds no
+decap or filler cell, since they have no signal pin. Compare layout and
+netlist with ``dpd_lvs.v``, which holds the decap cells' 127,958 devices and
+supply connections; every view set from release 1.4 on carries one, those
+without decap too. The decap adds about 2,050 pF between ``VDD`` and ``VSS``
+and 0.048 mW of leakage. It is about 45% of the capacitance that
+*Goldeneye-DPD specification*, section *Power integrity*, estimates the logic
+needs to hold its droop within the block's share, and most of it lies away
+from the densest logic. Until a dynamic drop analysis has been run, keep the
+chip's own decoupling near the block's logic (the middle of the block,
+between the SRAMs). *Runs* lists each view with its SHA-256 (run S19).
+
 Outline, pins and layers
 ------------------------
 
@@ -306,7 +347,8 @@ Metal fill and density
 ----------------------
 
 The block carries no metal or active fill. Its rows hold the kit's filler
-cells, without decap. The chip's fill step must cover the block's outline on
+cells, and from release 1.4 on decap cells in most free sites (section
+*Release 1.4: decap cells*). The chip's fill step must cover the block's outline on
 Activ, GatPoly, Metal1 to Metal5 and TopMetal1, as well as TopMetal2 with the
 rest of the chip, and keep out of the SRAMs' own layouts. Sign-off does not
 judge density on the block. The kit's density deck on the released GDS

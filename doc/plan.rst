@@ -809,7 +809,7 @@ For comparison, the core less the four SRAMs and release 1.1's standard cells
 SRAM halos are taken out. The budget is therefore larger than the free sites
 can hold at either period. Release 1.4's decap stage found 0.82 mm2 of free
 sites in release 1.1 and filled 94.8% of them with 2,058 pF of decap (2,050
-pF in the grade), about 45% of the budget (run D1 in *Runs*). Most of it lies
+pF in the grade), about 45% of the budget (run J1 in *Runs*). Most of it lies
 away from the dense logic, in the corners and the channel between the SRAMs:
 counted only up to each 75.6 um tile's share of the requirement, by its
 standard-cell area, 1,011 pF (22%) sits in the tile that it serves. Under the

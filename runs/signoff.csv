@@ -14,6 +14,21 @@ dpd,setup_slack_ns,0.987542
 dpd,synth_cells,31570
 dpd,timed_endpoints,12648
 dpd,wire_length_um,1.37725e+06
+dpd-decap,bench_latency_cycles,10
+dpd-decap,bench_samples_per_cycle,2
+dpd-decap,cell_area_um2,443033
+dpd-decap,core_area_um2,1.94679e+06
+dpd-decap,die_area_um2,1.99698e+06
+dpd-decap,excepted_endpoints,5378
+dpd-decap,exceptions,20
+dpd-decap,hold_slack_ns,0.083995
+dpd-decap,max_delays_ns,68.695
+dpd-decap,period_ns,8.695
+dpd-decap,power_mw,58.3474
+dpd-decap,setup_slack_ns,0.986998
+dpd-decap,synth_cells,31559
+dpd-decap,timed_endpoints,12660
+dpd-decap,wire_length_um,1.3836e+06
 dpd-eco,bench_latency_cycles,10
 dpd-eco,bench_samples_per_cycle,2
 dpd-eco,cell_area_um2,443033
@@ -44,3 +59,18 @@ dpd125,setup_slack_ns,0.821196
 dpd125,synth_cells,31862
 dpd125,timed_endpoints,12660
 dpd125,wire_length_um,1.36845e+06
+dpd125-decap,bench_latency_cycles,10
+dpd125-decap,bench_samples_per_cycle,2
+dpd125-decap,cell_area_um2,446647
+dpd125-decap,core_area_um2,1.94679e+06
+dpd125-decap,die_area_um2,1.99698e+06
+dpd125-decap,excepted_endpoints,5378
+dpd125-decap,exceptions,20
+dpd125-decap,hold_slack_ns,0.068709
+dpd125-decap,max_delays_ns,68
+dpd125-decap,period_ns,8
+dpd125-decap,power_mw,62.9021
+dpd125-decap,setup_slack_ns,0.821196
+dpd125-decap,synth_cells,31862
+dpd125-decap,timed_endpoints,12660
+dpd125-decap,wire_length_um,1.36845e+06

@@ -21,7 +21,7 @@ reason = "release 1.1 is handed off, so the decap stage may only fill free sites
 # Decap stage targets
 # From the release 1.4 record: the stage places decap cells and fillers only in
 # sites that fillers held, and routes nothing. Sign-off counts neither kind as
-# an added cell (run D1), so no cell may be added, removed, resized or moved,
+# an added cell (run J1), so no cell may be added, removed, resized or moved,
 # and no net rerouted.
 [[goal]]
 figure = "cells_added"
