@@ -354,7 +354,9 @@ rest of the chip, and keep out of the SRAMs' own layouts. Sign-off does not
 judge density on the block. The kit's density deck on the released GDS
 (``make density-report``, study D1 in *Runs*) finds every one of those layers
 below its minimum, from Activ at 33% (35% needed) to Metal5 at 9% and
-TopMetal1 at 11%; only GatPoly, at 24%, meets its bound.
+TopMetal1 at 11%; only GatPoly, at 24%, meets its bound. With release 1.4's decap
+cells, Activ (39%) and Metal1 (38%) meet their minimum as well (study D2);
+Metal2 to Metal5 and TopMetal1 are unchanged.
 
 Test
 ----

@@ -32,6 +32,12 @@ S15  ``grade_125.rst``                 4      ``--release``   +0.821  0      +0.
 S16  ``release_1_3.rst``               4      sign-off, PASS  +0.821  0      +0.069  --        0    446,647
 S17  ``release_1_3.rst``               4      ``--release``   +0.821  0      +0.069  --        0    446,647
 S18  ``release_1_3.rst``               4      ``--release``   +0.987  0      +0.084  --        0    443,033
+H1   ``decap_1_4.rst``                 4      DRC (decap)     --      --     --      --        0    443,033
+J1   ``decap_1_4.rst``                 4      sign-off, part  +0.987  0      +0.084  --        0    443,033
+J2   ``decap_1_4.rst``                 4      sign-off, part  +0.821  0      +0.069  --        0    446,647
+S19  ``decap_1_4.rst``                 4      sign-off, PASS  +0.987  0      +0.084  --        0    443,033
+S20  ``decap_1_4.rst``                 4      ``--release``   +0.987  0      +0.084  --        0    443,033
+S21  ``decap_1_4.rst``                 4      ``--release``   +0.821  0      +0.069  --        0    446,647
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -61,6 +67,12 @@ S16 rebuilt all three from a fresh clone at the release 1.3 commit, with the per
 testbench and the views from the LEF's via resistance, and signed off all three (its row gives the
 grade's figures; release 1.0's and 1.1's equal S8's and S11's). S17 and S18 ran the release bars on
 the grade and on the ECO; they are release 1.3.
+H1 placed decap cells as a stock fill step would on a copy of release 1.1's routed database, and
+ran the router's checker and sign-off's DRC and routing checks on it, which found nothing. J1 and
+J2 are partial sign-off runs of the two decap configurations on the development build. S19 rebuilt
+all five configurations from a fresh clone at the release 1.4 commit and signed them off (its row
+gives release 1.1 with decap; the grade with decap has J2's figures), and S20 and S21 ran the
+release bars on release 1.1 with decap and on the grade with decap; they are release 1.4.
 
 Runs without a layout:
 
@@ -104,4 +116,8 @@ B5        ``release_1_3.rst``               CI from a clean clone at commit 2f21
 V1        ``views_V1.rst``                  the hand-off parasitics took the platform's via resistance
                                             (2 ohms) instead of the LEF's 20 ohms; fixed, views of
                                             all three configurations rebuilt, layouts unchanged
+H2        ``decap_1_4.rst``                 the decap stage's probes and the budget check on bad
+                                            inputs: a query without the signal vias, a narrow spacing
+                                            of 0.10 um, a DEF without decap and a decap figure 100
+                                            times too low all fail
 ========  ================================  ==========================================================

@@ -183,6 +183,75 @@ the views of the three configurations.
 | final DEF | unchanged | equal to S14's (f58223c1a1f3...) | equal to S14's (745ce37c27aa...) | met |
 | power (workload, typical) | reported | 58.3 mW | 62.9 mW | -- |
 
+## Release 1.4: decap cells in release 1.1 and the 125 MHz grade
+
+Release 1.4 puts the kit's decap cells into the free row sites of the two
+handed-off layouts, release 1.1 and the 125 MHz grade, as a stage on each
+routed database (`flow/decap.tcl`, `make decap`, `make decap125`). It changes
+no RTL, no testbench check, no placed cell, wire or pin, and no outline; the
+timing netlist stays the start's. The configurations are
+`signoff/dpd_decap.toml` (`dpd-decap`) and `signoff/dpd125_decap.toml`
+(`dpd125-decap`), with goals of no cell added, removed, resized or moved and
+no net rerouted.
+
+- Cause (run H1): decap placed as a stock fill step would, on a copy of
+  release 1.1's routed database, breaks no rule: the router's checker and
+  sign-off's DRC (the kit's deck with its extra rules) find nothing. The
+  router draws no Metal1 wire in this design, and the closest library
+  Metal1 to a cell's edge leaves 0.235 um to a decap. The fill stage's
+  comment, which blamed rule M1.b, was corrected.
+- The stage places `sg13g2_decap_8`, else `sg13g2_decap_4`, in every free
+  site whose Metal1 keeps the technology LEF's spacing to the pins, vias and
+  supply shapes already there, and probes its own query on known clashes and
+  at the rule's edge (run H2 shows it failing on a weakened copy). It placed
+  63,979 decaps in release 1.1 and 63,741 in the grade, 95% of the free
+  sites; the rest are gaps of one to three sites.
+- Budget: *Goldeneye-DPD specification*, section *Power integrity*, estimates
+  the decap that the logic needs (4,557 pF at 8.695 ns, 4,292 pF at 8.0 ns);
+  the layouts hold 2,058 pF and 2,050 pF, about 45%, and only about a fifth
+  sits next to the dense logic that it serves (`doc/dpd_decap_map.png`).
+  The shortfall is an open item in `signoff/pending`; `make decap-budget`
+  fails if the decap falls below the listed figure.
+- The views: `dpd.v` (for timing), `dpd.lef` and both SDC files are
+  byte-identical to the start's; `dpd_lvs.v` is new and holds every cell with
+  its supply pins, decap cells included, for LVS; GDS, SPEF and timing models
+  change (*Goldeneye-DPD integration notes*, section *Release 1.4: decap
+  cells*).
+- A review found four faults, rows R34 to R37 of *Goldeneye-DPD design
+  review*, all fixed.
+
+Release 1.4 is built from commit 10a5edb. In a fresh clone at that commit,
+with an empty `build/` and `HOME`, one `make signoff` (run S19, 225 minutes)
+gave `SIGNOFF PASS` on `dpd`, `dpd-eco`, `dpd125`, `dpd-decap` and
+`dpd125-decap`, each with `record` compared and its own checks passing; the
+final DEFs of release 1.0, release 1.1 and the grade are byte-identical to
+run S16's, and both decap layouts and all their views to the development
+build's. RELEASE_BARS `runs/decap_1_4.rst` holds the record,
+`runs/manifest_S19_decap.rst` and `runs/manifest_S19_decap125.rst` list the
+views, and `runs/timing_S19_decap*.rst` the worst paths and port margins.
+
+![Decap in release 1.1](doc/dpd_decap_map.png)
+
+*Release 1.1 with decap (run S19, `make decap-maps` at commit 10a5edb):
+logic grey, decap cells green, the remaining fillers white, the SRAMs blue.
+The decap fills the corners and the channel between the SRAMs; the dense
+logic in the middle has little room for it. The grade's map is
+`doc/dpd125_decap_map.png`.*
+
+| target | required | release 1.1 with decap (S19), 115 MHz | grade with decap (S19), 125 MHz | status |
+|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | pass, 32 checks, `record` compared; RELEASE_DECAP | pass, 32 checks, `record` compared; RELEASE_DECAP125 | met |
+| frozen start | no cell added, removed, resized or moved; no net rerouted | 0, 0, 0, 0; 0 | 0, 0, 0, 0; 0 | met |
+| setup, slow / hold, fast / `iir_loop` | >= 0 | +0.987 / +0.084 / +1.230 ns, as release 1.1 | +0.821 / +0.069 / +0.943 ns, as the grade | met |
+| port margins | >= 0 | as release 1.1 (`in_data` hold +0.119 ns, `dac_sync` setup +1.584 ns) | as the grade (`in_data` hold +0.072 ns, `dac_sync` setup +1.216 ns) | met |
+| DRC, LVS, router | no marker | none (kit deck with extra rules) | none | met |
+| static IR drop | <= 3% per rail | 0.137% (`VDD`, 1.64 mV; 0.58 mV without decap) | 0.060% (`VDD`, 0.72 mV) | met |
+| decap budget | *Power integrity*'s estimate | 2,058 of 4,557 pF (45%); 1,011 pF beside the logic it serves | 2,050 of 4,292 pF (48%); 1,044 pF beside its logic | open, listed |
+| timing netlist | the start's | byte-identical to release 1.1's | byte-identical to the grade's | met |
+| proof of the final netlist | exit 0 | against the reference netlist, exit 0 in 3.8 s; a changed gate fails | against the patched RTL, exit 0 in 21.4 s; a changed gate fails | met |
+| views against sign-off | within the view check's tolerance | fast `in_data` hold 0.041 of 0.097 ns | fast `in_data` hold 0.040 of 0.102 ns | met |
+| power (workload, typical) | reported | 58.35 mW (decap leakage 0.048 mW) | 62.90 mW | -- |
+
 ## Targets and results
 
 Figures come from run S8 (`make signoff` at commit af42ac9) and the
@@ -232,9 +301,29 @@ netlist; the hand-off views at matching corners. Nothing of release 1.0 or
 shows (listed with their reasons in *Goldeneye-DPD testbench*, section
 *Surviving mutants*).
 
-Nothing is on the sign-off pending list: release 1.3 signs off release 1.0,
-release 1.1 and the 125 MHz grade. Release 1.3 leaves these open, found by its
-own work and review:
+Release 1.4 leaves these open; the first stands in `signoff/pending` under
+the budget check's keys (sign-off itself has nothing pending):
+
+- The decap that fits is about 45% of the estimate of *Goldeneye-DPD
+  specification*, section *Power integrity* (2,058 of 4,557 pF at 8.695 ns,
+  2,050 of 4,292 pF at 8.0 ns), and only about a fifth lies beside the dense
+  logic that it serves. The free rows (0.82 mm2) cannot hold the 1.71 mm2
+  that the estimate needs, and the outline does not grow. Under the
+  estimate's assumptions the droop is 51 mV (48 mV) at best against the
+  24 mV budgeted; no dynamic drop analysis has been run. The estimate rests
+  on stated assumptions about the current profile and the droop share.
+- Sign-off's static drop on `VDD` of release 1.1 rose from 0.58 to 1.64 mV
+  with the decap in place, at the same power and feed points, at one row near
+  `u_history`; the cause was not found (adding capacitor cells adds only
+  stubs to the grid). It stays far inside the 3% limit.
+- Sign-off's extraction and timing leave the decap cells out; the flow's
+  extraction sees their Metal1 under the wires, so the hand-off parasitics
+  and models change slightly while sign-off's timing does not.
+- The stage packs `sg13g2_decap_8` first, left to right; gaps of one to three
+  sites keep fillers, and a packing that tried pairs of `sg13g2_decap_4` in
+  gaps of eight to ten sites would add a few tens of pF. Not tried.
+
+Release 1.3 leaves these open, found by its own work and review:
 
 - The patched testbench runs `pclk` at 19.92 ns, 0.4% off its stated 20 ns,
   so that the clocks drift; the `reset_races` run keeps 20 ns. At 7.5 ns the
@@ -270,7 +359,10 @@ Release 1.1 leaves these open:
 Not checked by any run:
 
 - The kit's density rules, because the block carries no metal or active fill;
-  the chip's fill step covers the outline (see the integration notes).
+  the chip's fill step covers the outline (see the integration notes). With
+  release 1.4's decap, Activ (38.6%) and Metal1 (38.3%) reach their minimum
+  over the outline (`make density-report FLOW_VARIANT=decap`, on the
+  development build of commit 10a5edb's layout); the other layers do not.
 - The inside of the SRAMs, which DRC and LVS take as the kit's black boxes,
   and which the chip cannot test through the block (BIST tied off).
 - Capture-mode test patterns, which have not been generated; only scan shift
@@ -293,7 +385,7 @@ Not checked by any run:
 | [Goldeneye-DPD specification](doc/plan.rst) | function, formats, pipeline, floorplan, clocks, RTL freeze |
 | [Goldeneye-DPD interface](doc/interface.rst) | ports, register map, colliding requests, resets |
 | [Goldeneye-DPD integration notes](doc/integration.rst) | what the chip needs: views, supply feed, clocks, port budgets |
-| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R33 and the tests that cover them |
+| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R37 and the tests that cover them |
 | [Goldeneye-DPD testbench](tb/README.rst) | the testbench's runs, its deliberate faults and surviving mutants |
 | [Runs](runs/runs.rst) | table of runs, with a record of each |
 | [Tools](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
@@ -307,14 +399,15 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release |
+| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release; for release 1.4's two configurations their lock and design checks |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow (maximum RC) and fast (minimum RC), netlist, SPEF at maximum and minimum RC, SDC; checks the abstract against the layout |
 | `make eco` | release 1.1: the patched copy, its synthesis (the reference netlist), the ECO stage on release 1.0's routed database, final files, GDS and views in `build/eco/flow` |
 | `make grade` | release 1.2, the 125 MHz grade: the patched copy synthesized for 8.0 ns and laid out in `build/g125/flow` with release 1.1's pins, then final files, GDS, views and the check that its feed points are release 1.1's; add `FLOW_VARIANT=g125` to any layout target to run it on the grade |
-| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO and the 125 MHz grade, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists (release 1.1's in one job against the patched RTL, started in the background before the first sign-off run) and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO, the 125 MHz grade and both decap layouts of release 1.4, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists (release 1.1's in one job against the patched RTL, started in the background before the first sign-off run) and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make decap`, `make decap125` | release 1.4: the decap stage on release 1.1's or the grade's routed database, then final files, GDS and views in `build/decap/flow` or `build/decap125/flow`; `make decap-budget` and `decap125-budget` hold the decap to *Power integrity*'s estimate, `make decap-maps` draws where it lies |
 | `make bench-periods` | every bench run on the RTL at each `clk` period of `BENCH_PERIODS` (7.5, 8.0, 8.695 and 10 ns); `DESIGN_JSON=build/eco/design.json` runs the patched testbench |
 | `make feed-trial` | places a copy from the abstract in each allowed orientation and checks that a chip-level TopMetal2 grid joins it at the signed-off feed rows |
 | `make density-report` | the kit's density deck on the GDS, for the chip's fill step (the block carries no fill, so the deck's violations are expected) |
