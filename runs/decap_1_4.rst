@@ -269,4 +269,19 @@ floorplan and scan targets             not applicable: no floorplan or placement
 
 The equivalence checker's lines of the run are in the tools' log excerpts.
 
-RELEASE_RUNS
+Runs S20 and S21: release bars
+------------------------------
+
+On S19's build, ``signoff run signoff/dpd_decap.toml --release --out
+build/signoff_release_decap`` (run S20, 40 minutes):
+``SIGNOFF PASS dpd-decap: 32 passed; not applicable: rebuilt, levels``, with
+release true and nothing open or left out. Its DRC left out the kit's extra
+rules, as sign-off does for a release of over 10,000 cells (S19's ran them);
+the budget's open item, a row of the project's own in ``signoff/pending``, is
+not one of sign-off's.
+
+Run S21, the same on ``dpd125-decap`` (``--out
+build/signoff_release_decap125``), was started right after S20 and had not
+ended when the release had to land; it was stopped, and has no result. The
+grade with decap therefore has its whole sign-off (S19) but not its release
+bars.

@@ -37,7 +37,7 @@ J1   ``decap_1_4.rst``                 4      sign-off, part  +0.987  0      +0.
 J2   ``decap_1_4.rst``                 4      sign-off, part  +0.821  0      +0.069  --        0    446,647
 S19  ``decap_1_4.rst``                 4      sign-off, PASS  +0.987  0      +0.084  --        0    443,033
 S20  ``decap_1_4.rst``                 4      ``--release``   +0.987  0      +0.084  --        0    443,033
-S21  ``decap_1_4.rst``                 4      ``--release``   +0.821  0      +0.069  --        0    446,647
+S21  ``decap_1_4.rst``                 4      stopped         --      --     --      --        --   446,647
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -71,8 +71,9 @@ H1 placed decap cells as a stock fill step would on a copy of release 1.1's rout
 ran the router's checker and sign-off's DRC and routing checks on it, which found nothing. J1 and
 J2 are partial sign-off runs of the two decap configurations on the development build. S19 rebuilt
 all five configurations from a fresh clone at the release 1.4 commit and signed them off (its row
-gives release 1.1 with decap; the grade with decap has J2's figures), and S20 and S21 ran the
-release bars on release 1.1 with decap and on the grade with decap; they are release 1.4.
+gives release 1.1 with decap; the grade with decap has J2's figures), and S20 ran the
+release bars on release 1.1 with decap; they are release 1.4. S21, the release bars on the grade
+with decap, was stopped before its end and has no result.
 
 Runs without a layout:
 
