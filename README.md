@@ -244,7 +244,7 @@ logic in the middle has little room for it. The grade's map is
 
 | target | required | release 1.1 with decap (S19), 115 MHz | grade with decap (S19), 125 MHz | status |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 32 checks, `record` compared; `--release` passed (S20) | pass, 32 checks, `record` compared; `--release` not yet run to its end (S21) | met |
+| sign-off | `SIGNOFF PASS` | pass, 32 checks, `record` compared; `--release` passed (S20) | pass, 32 checks, `record` compared; `--release` not yet run to its end (S21) | met; the grade's release bars open |
 | frozen start | no cell added, removed, resized or moved; no net rerouted | 0, 0, 0, 0; 0 | 0, 0, 0, 0; 0 | met |
 | setup, slow / hold, fast / `iir_loop` | >= 0 | +0.987 / +0.084 / +1.230 ns, as release 1.1 | +0.821 / +0.069 / +0.943 ns, as the grade | met |
 | port margins | >= 0 | as release 1.1 (`in_data` hold +0.119 ns, `dac_sync` setup +1.584 ns) | as the grade (`in_data` hold +0.072 ns, `dac_sync` setup +1.216 ns) | met |
