@@ -1,4 +1,4 @@
-Runs H1, H2, J1, J2 and S19 to S21: release 1.4, decap cells
+Runs H1, H2, J1, J2 and S19 to S22: release 1.4, decap cells
 =============================================================
 
 Release 1.4 puts the kit's decap cells into the free row sites of the two
@@ -269,8 +269,8 @@ floorplan and scan targets             not applicable: no floorplan or placement
 
 The equivalence checker's lines of the run are in the tools' log excerpts.
 
-Runs S20 and S21: release bars
-------------------------------
+Runs S20 to S22: release bars
+-----------------------------
 
 On S19's build, ``signoff run signoff/dpd_decap.toml --release --out
 build/signoff_release_decap`` (run S20, 40 minutes):
@@ -285,3 +285,26 @@ build/signoff_release_decap125``), was started right after S20 and had not
 ended when the release had to land; it was stopped, and has no result. The
 grade with decap therefore has its whole sign-off (S19) but not its release
 bars.
+
+Run S22 repeated S21 in the next session, on the same build of release 1.4
+(the fresh clone of S19, brought forward to the commit after S20, whose
+changes were records and documents only, so no built file changed):
+``signoff run signoff/dpd125_decap.toml --release --out
+build/signoff_release_decap125``, 41 minutes, gave ``SIGNOFF PASS
+dpd125-decap: 32 passed; not applicable: rebuilt, levels`` with release true
+and nothing open or left out. Its inputs were the decap layout
+``6bb870810817...`` and the grade's layout ``745ce37c27aa...`` of S19. Lines
+from the run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1154 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 1977 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       25 of 25 items passed, 488 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=62.902 period_ns=8 setup_slack_ns=0.8212 hold_slack_ns=0.068709 ...
+   SIGNOFF PASS dpd125-decap: 32 passed; not applicable: rebuilt, levels
+
+Both decap configurations of release 1.4 have now passed their release bars.

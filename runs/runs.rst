@@ -38,6 +38,7 @@ J2   ``decap_1_4.rst``                 4      sign-off, part  +0.821  0      +0.
 S19  ``decap_1_4.rst``                 4      sign-off, PASS  +0.987  0      +0.084  --        0    443,033
 S20  ``decap_1_4.rst``                 4      ``--release``   +0.987  0      +0.084  --        0    443,033
 S21  ``decap_1_4.rst``                 4      stopped         --      --     --      --        --   446,647
+S22  ``decap_1_4.rst``                 4      ``--release``   +0.821  0      +0.069  --        0    446,647
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -73,7 +74,8 @@ J2 are partial sign-off runs of the two decap configurations on the development 
 all five configurations from a fresh clone at the release 1.4 commit and signed them off (its row
 gives release 1.1 with decap; the grade with decap has J2's figures), and S20 ran the
 release bars on release 1.1 with decap; they are release 1.4. S21, the release bars on the grade
-with decap, was stopped before its end and has no result.
+with decap, was stopped before its end and has no result; S22 ran them again on the same build and
+passed.
 
 Runs without a layout:
 

@@ -228,9 +228,10 @@ final DEFs of release 1.0, release 1.1 and the grade are byte-identical to
 run S16's, and both decap layouts and all their views to the development
 build's. `signoff run signoff/dpd_decap.toml --release` (run S20, 40
 minutes) then passed with nothing open. The same release run on
-`dpd125-decap` (S21) was started after it but had not ended when this
-release had to land, so the grade with decap has passed its whole sign-off
-(S19) but not yet its release bars. `runs/decap_1_4.rst` holds the record,
+`dpd125-decap` (S21) was stopped before its end when the release had to
+land; run S22 repeated it on the same build in the next session and passed
+with nothing open (41 minutes), so both decap configurations have passed
+their release bars. `runs/decap_1_4.rst` holds the record,
 `runs/manifest_S19_decap.rst` and `runs/manifest_S19_decap125.rst` list the
 views, and `runs/timing_S19_decap*.rst` the worst paths and port margins.
 
@@ -244,7 +245,7 @@ logic in the middle has little room for it. The grade's map is
 
 | target | required | release 1.1 with decap (S19), 115 MHz | grade with decap (S19), 125 MHz | status |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 32 checks, `record` compared; `--release` passed (S20) | pass, 32 checks, `record` compared; `--release` not yet run to its end (S21) | met; the grade's release bars open |
+| sign-off | `SIGNOFF PASS` | pass, 32 checks, `record` compared; `--release` passed (S20) | pass, 32 checks, `record` compared; `--release` passed (S22) | met |
 | frozen start | no cell added, removed, resized or moved; no net rerouted | 0, 0, 0, 0; 0 | 0, 0, 0, 0; 0 | met |
 | setup, slow / hold, fast / `iir_loop` | >= 0 | +0.987 / +0.084 / +1.230 ns, as release 1.1 | +0.821 / +0.069 / +0.943 ns, as the grade | met |
 | port margins | >= 0 | as release 1.1 (`in_data` hold +0.119 ns, `dac_sync` setup +1.584 ns) | as the grade (`in_data` hold +0.072 ns, `dac_sync` setup +1.216 ns) | met |
@@ -308,10 +309,6 @@ shows (listed with their reasons in *Goldeneye-DPD testbench*, section
 Release 1.4 leaves these open; the budget stands in `signoff/pending` under
 the budget check's keys (sign-off itself has nothing pending):
 
-- The release bars of `dpd125-decap` (run S21) did not run to their end: the
-  run was started after S20 and stopped when the release had to land. Its
-  whole sign-off passed in S19, with the kit's extra DRC rules, which a
-  release run leaves out.
 - The decap that fits is about 45% of the estimate of *Goldeneye-DPD
   specification*, section *Power integrity* (2,058 of 4,557 pF at 8.695 ns,
   2,050 of 4,292 pF at 8.0 ns), and only about a fifth lies beside the dense
