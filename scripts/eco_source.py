@@ -20,7 +20,8 @@ def prefixed(value, prefix):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("patch", type=pathlib.Path)
+    parser.add_argument("patches", type=pathlib.Path, nargs="+", metavar="patch",
+                        help="patches, applied in the order given")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="folder of the copy, under build/")
     parser.add_argument("--design", type=pathlib.Path, required=True, help="design.json to write for sign-off")
     parser.add_argument("--faults", type=pathlib.Path, required=True, help="folder for the faults, planted in the copy")
@@ -38,17 +39,21 @@ def main():
         shutil.copy2(name, target)
     print(f"eco source: copied {len(files)} tracked files")
 
-    # Apply the patch, which must apply exactly
-    with args.patch.open() as patch:
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F", "0", "-d", str(stage)],
-                                stdin=patch, capture_output=True, text=True)
-    print(result.stdout.strip())
-    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-        print(result.stderr.strip())
-        sys.exit(f"eco source: FAIL {args.patch} does not apply exactly")
-    rejects = list(stage.rglob("*.rej")) + list(stage.rglob("*.orig"))
-    if rejects:
-        sys.exit(f"eco source: FAIL {args.patch} left {rejects[0]}")
+    # Apply each patch in turn, which must apply exactly
+    for patch_file in args.patches:
+        if not patch_file.read_text().strip():
+            print(f"eco source: {patch_file} is empty, nothing applied")
+            continue
+        with patch_file.open() as patch:
+            result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F", "0", "-d", str(stage)],
+                                    stdin=patch, capture_output=True, text=True)
+        print(result.stdout.strip())
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            print(result.stderr.strip())
+            sys.exit(f"eco source: FAIL {patch_file} does not apply exactly")
+        rejects = list(stage.rglob("*.rej")) + list(stage.rglob("*.orig"))
+        if rejects:
+            sys.exit(f"eco source: FAIL {patch_file} left {rejects[0]}")
 
     # Update the copy where the content differs, so that unchanged files keep their dates
     args.out.mkdir(parents=True, exist_ok=True)
