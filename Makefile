@@ -21,6 +21,24 @@ export FLOW_GRADE = g125
 export PIN_SOURCE_DEF = build/flow/1_floorplan.def
 endif
 
+# Release 1.5: the memory self-test
+# FLOW_VARIANT=mbist builds release 1.1's function with the self-test patch
+# applied after it, at 115 MHz, from synthesis on, in a folder of its own and
+# in release 1.1's slot, as the grade is. Its sources are the patched copy
+# that make mbist-source writes.
+MBIST_DIR = build/mbist
+ifeq ($(FLOW_VARIANT),mbist)
+FLOW_DIR = $(MBIST_DIR)/flow
+SYNTH_DIR = $(MBIST_DIR)/synth
+DESIGN_JSON = $(MBIST_DIR)/design.json
+SIM_DIR = $(MBIST_DIR)/sim
+GRADE_SETTINGS = flow/mbist.tcl
+PICTURE = doc/dpd_mbist_placed.png
+ROUTED_PICTURE = doc/dpd_mbist_routed.png
+export FLOW_MBIST = 1
+export PIN_SOURCE_DEF = build/flow/1_floorplan.def
+endif
+
 include tools/tools.mk
 include tools/sim.mk
 
@@ -63,7 +81,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) 
 PNR_RUN = env FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_INPUT) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
     $(PNR) -threads $(THREADS) -no_splash -exit
 PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
-PICTURE = doc/dpd_placed.png
+PICTURE ?= doc/dpd_placed.png
 
 .PHONY: floorplan place timing check-floorplan picture ci-flow FORCE
 .PHONY: cts route gds views final picture-routed signoff clock-reports routed-clock-reports
@@ -167,7 +185,7 @@ clock-reports: $(FLOW_DIR)/7_clock_tree.odb
 	$(call sram-report,7_clock_tree,shift,slow)
 	$(call sram-report,7_clock_tree,shift,fast)
 	@grep -h -E "^  (registers|SRAM)" $(FLOW_DIR)/reports/clocks_7_clock_tree_*.rpt
-	@grep -h "SRAM input pins timed" $(FLOW_DIR)/reports/sram_hold_7_clock_tree_*.rpt
+	@grep -h -E "(SRAM|BIST) input pins timed" $(FLOW_DIR)/reports/sram_hold_7_clock_tree_*.rpt
 
 # Routing, with eight threads in both routing stages
 route: $(FLOW_DIR)/11_fill.odb
@@ -199,6 +217,15 @@ endif
 
 $(FLOW_DIR)/final.odb: flow/final.tcl flow/cut_resistance.tcl $(FLOW_DIR)/12_eco.odb $(FLOW_COMMON) FORCE
 	$(call run-stage,final,flow/final.tcl)
+
+# Decap in the free sites after the ECO stage, for the memory self-test layout
+ifeq ($(FLOW_VARIANT),mbist)
+$(FLOW_DIR)/13_decap.odb: export DECAP_START = $(FLOW_DIR)/12_eco.odb
+$(FLOW_DIR)/13_decap.odb: flow/decap.tcl $(FLOW_DIR)/12_eco.odb $(FLOW_COMMON) FORCE
+	$(call run-stage,13_decap,flow/decap.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/13_decap.odb
+endif
 
 # Parasitics at maximum and minimum RC
 # The nominal extraction's capacitance is scaled by +12% and -12%, with
@@ -234,6 +261,7 @@ routed-clock-reports: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_max.spef $(FLOW_DI
 	$(call sram-report,final,shift,slow,REPORT_SPEF=$(FLOW_DIR)/final_max.spef)
 	$(call sram-report,final,shift,fast,REPORT_SPEF=$(FLOW_DIR)/final_min.spef)
 	@grep -h -E "^  (registers|SRAM lead)" $(FLOW_DIR)/reports/clocks_final_*.rpt
+	@grep -h -E "(SRAM|BIST) input pins timed" $(FLOW_DIR)/reports/sram_hold_final_*.rpt
 
 # GDS from the final DEF and the kit's cell layouts
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -306,8 +334,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources grade-power-sources own-checks views-check
 
-signoff: synth views final clock-reports routed-clock-reports power-sources eco grade decap decap125
-	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs $(GRADE_FLOW)/logs $(DECAP_FLOW)/logs $(DECAP125_FLOW)/logs
+signoff: synth views final clock-reports routed-clock-reports power-sources eco grade decap decap125 mbist
+	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs $(GRADE_FLOW)/logs $(DECAP_FLOW)/logs $(DECAP125_FLOW)/logs $(MBIST_FLOW)/logs
 	$(MAKE) --no-print-directory eco-equivalence-start
 	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
@@ -319,15 +347,19 @@ signoff: synth views final clock-reports routed-clock-reports power-sources eco 
 	$(MAKE) --no-print-directory own-checks-decap; echo $$? > $(DECAP_FLOW)/logs/own_checks.status
 	$(SIGNOFF) run signoff/dpd125_decap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(DECAP125_FLOW)/logs/signoff.status
 	$(MAKE) --no-print-directory own-checks-decap125; echo $$? > $(DECAP125_FLOW)/logs/own_checks.status
+	$(SIGNOFF) run signoff/dpd_mbist.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(MBIST_FLOW)/logs/signoff.status
+	$(MAKE) --no-print-directory own-checks-mbist; echo $$? > $(MBIST_FLOW)/logs/own_checks.status
 	@echo "signoff: release 1.0 (dpd) sign-off exit $$(cat $(FLOW_DIR)/logs/signoff.status), own checks exit $$(cat $(FLOW_DIR)/logs/own_checks.status)"
 	@echo "signoff: release 1.1 (dpd-eco) sign-off exit $$(cat $(ECO_FLOW)/logs/signoff.status), own checks exit $$(cat $(ECO_FLOW)/logs/own_checks.status)"
 	@echo "signoff: 125 MHz grade (dpd125) sign-off exit $$(cat $(GRADE_FLOW)/logs/signoff.status), own checks exit $$(cat $(GRADE_FLOW)/logs/own_checks.status)"
 	@echo "signoff: release 1.4 (dpd-decap) sign-off exit $$(cat $(DECAP_FLOW)/logs/signoff.status), own checks exit $$(cat $(DECAP_FLOW)/logs/own_checks.status)"
 	@echo "signoff: release 1.4 (dpd125-decap) sign-off exit $$(cat $(DECAP125_FLOW)/logs/signoff.status), own checks exit $$(cat $(DECAP125_FLOW)/logs/own_checks.status)"
+	@echo "signoff: release 1.5 (dpd-mbist) sign-off exit $$(cat $(MBIST_FLOW)/logs/signoff.status), own checks exit $$(cat $(MBIST_FLOW)/logs/own_checks.status)"
 	@for status in $(FLOW_DIR)/logs/signoff.status $(FLOW_DIR)/logs/own_checks.status $(ECO_FLOW)/logs/signoff.status \
 	    $(ECO_FLOW)/logs/own_checks.status $(GRADE_FLOW)/logs/signoff.status $(GRADE_FLOW)/logs/own_checks.status \
 	    $(DECAP_FLOW)/logs/signoff.status $(DECAP_FLOW)/logs/own_checks.status \
-	    $(DECAP125_FLOW)/logs/signoff.status $(DECAP125_FLOW)/logs/own_checks.status; do \
+	    $(DECAP125_FLOW)/logs/signoff.status $(DECAP125_FLOW)/logs/own_checks.status \
+	    $(MBIST_FLOW)/logs/signoff.status $(MBIST_FLOW)/logs/own_checks.status; do \
 	    test $$(cat $$status) -eq 0 || exit 1; \
 	done
 
@@ -549,6 +581,68 @@ own-checks-decap125:
 	$(DECAP125_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd125-decap
 	@head -n 1 $(DECAP125_FLOW)/reports/final_func_slow_iir_loop.rpt
 
+# Release 1.5: the memory self-test
+# Both patches are applied in order to a copy of the repository, whose RTL,
+# testbench and faults judge the new layout. Every stage from synthesis on
+# runs with FLOW_VARIANT=mbist, with release 1.1's pins and supply straps, and
+# sign-off holds them to release 1.1's routed layout.
+MBIST_SRC = $(MBIST_DIR)/src
+MBIST_PATCHES = $(ECO_PATCH) eco/mbist.patch
+MBIST_FLOW = $(MBIST_DIR)/flow
+MBIST_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=mbist
+MBIST_SOURCE_MAKE = $(MAKE) --no-print-directory -C $(MBIST_SRC)
+MBIST_NETLIST = $(abspath $(MBIST_FLOW)/final.v)
+MBIST_SIM = build/sim_mbist
+# Decap placed by release 1.5's layout, the figure of its open item
+MBIST_DECAP_FLOOR_PF = 1967.0
+
+.PHONY: mbist-source mbist bist-report mbist-decap-budget mbist-decap-map own-checks-mbist
+
+mbist-source:
+	python3 scripts/eco_source.py $(MBIST_PATCHES) --out $(MBIST_SRC) --design $(MBIST_DIR)/design.json \
+	    --faults $(MBIST_DIR)/faults
+
+mbist: mbist-source build/flow/1_floorplan.odb
+	$(MBIST_MAKE) synth views final clock-reports routed-clock-reports grade-power-sources bist-report
+
+# Where the registers that drive the BIST inputs sit, and which clock branch takes them
+bist-report: $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/final.odb
+	$(call run-report,bist_6_detail_place,scripts/report_bist.tcl,\
+	    REPORT_STAGE=6_detail_place REPORT_FILE=$(FLOW_DIR)/reports/bist_6_detail_place.rpt)
+	$(call run-report,bist_final,scripts/report_bist.tcl,REPORT_STAGE=final REPORT_FILE=$(FLOW_DIR)/reports/bist_final.rpt)
+	@grep -h -E "^(ok|FAIL) " $(FLOW_DIR)/reports/bist_final.rpt
+
+mbist-decap-budget:
+	python3 scripts/decap_budget.py --def $(MBIST_FLOW)/final.def --required-pf $(DECAP_REQUIRED_PF) \
+	    --report $(MBIST_FLOW)/reports/decap_budget.rst --pending signoff/pending --key decap-budget:dpd-mbist \
+	    --floor-pf $(MBIST_DECAP_FLOOR_PF) $(DECAP_BUDGET_LEF)
+	python3 scripts/decap_budget.py --def $(MBIST_FLOW)/final.def --required-pf $(DECAP_REQUIRED_PF) --self-test
+
+# Map of logic, decap cells and fillers over the layout
+mbist-decap-map:
+	python3 scripts/decap_map.py --def $(MBIST_FLOW)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(SRAM_DIR)/lef/$(SRAM_CELL).lef --scale 2 --out $(MBIST_FLOW)/decap_map.ppm
+	MAGICK_THREAD_LIMIT=$(THREADS) magick $(MBIST_FLOW)/decap_map.ppm -colors 8 PNG8:doc/dpd_mbist_decap_map.png
+	@ls -l doc/dpd_mbist_decap_map.png
+
+own-checks-mbist:
+	$(MBIST_MAKE) check-floorplan
+	$(MBIST_MAKE) feed-trial
+	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(MBIST_FLOW)/views/dpd.lef
+	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(MBIST_FLOW)/views/dpd.lef --self-test
+	$(MBIST_MAKE) grade-power-sources
+	$(MBIST_MAKE) bist-report
+	$(MBIST_MAKE) scan-shift NETLIST=$(MBIST_FLOW)/final.v
+	$(MBIST_MAKE) scan-shift-fault NETLIST=$(MBIST_FLOW)/final.v
+	$(MBIST_SOURCE_MAKE) xprop NETLIST=$(MBIST_NETLIST) SIM_DIR=$(MBIST_SIM)
+	$(MBIST_SOURCE_MAKE) crossing SIM_DIR=$(MBIST_SIM)
+	$(MBIST_SOURCE_MAKE) netlist-latency NETLIST=$(MBIST_NETLIST) SIM_DIR=$(MBIST_SIM)
+	$(MBIST_MAKE) equivalence NETLIST=$(MBIST_FLOW)/final.v EQ_DIR=$(MBIST_DIR)/eq_final
+	$(MBIST_MAKE) equivalence-fault NETLIST=$(MBIST_FLOW)/final.v EQ_FAULT_DIR=$(MBIST_DIR)/eq_fault
+	$(MAKE) --no-print-directory mbist-decap-budget
+	$(MBIST_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd-mbist
+	@head -n 1 $(MBIST_FLOW)/reports/final_func_slow_iir_loop.rpt
+
 # Map of logic, decap cells and fillers over each decap layout
 .PHONY: decap-maps
 
@@ -625,9 +719,9 @@ SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap
+.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap ci-mbist
 
-ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap
+ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap ci-mbist
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -657,6 +751,15 @@ ci-g125: grade-source build/flow/1_floorplan.odb
 	$(GRADE_MAKE) ci-flow
 	$(GRADE_MAKE) equivalence NETLIST=$(GRADE_FLOW)/6_detail_place.v EQ_DIR=$(CI_DIR)/g125_eq
 	$(SIGNOFF) run signoff/dpd125.toml -j $(THREADS) --early $(GRADE_FLOW)/6_detail_place.def --out $(CI_DIR)/g125_early
+
+# Release 1.5's function checks, its flow through legal placement with its
+# checks, the proof of its placed netlist against the patched RTL, and its
+# early sign-off
+ci-mbist: mbist-source build/flow/1_floorplan.odb
+	$(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/mbist
+	$(MBIST_MAKE) ci-flow
+	$(MBIST_MAKE) equivalence NETLIST=$(MBIST_FLOW)/6_detail_place.v EQ_DIR=$(CI_DIR)/mbist_eq
+	$(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --early $(MBIST_FLOW)/6_detail_place.def --out $(CI_DIR)/mbist_early
 
 # Release 1.4's configurations: lock and design checks (their layouts need the
 # routed databases, which CI does not build)

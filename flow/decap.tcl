@@ -518,4 +518,4 @@ if {$violations > 0} {
     error "decap: the router's checker finds $violations violations"
 }
 
-save_stage 12_eco
+save_stage $decap_stage

@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics of dpd
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 12_eco
+load_stage $final_stage
 source $rc_file
 run_hook final
 

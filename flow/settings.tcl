@@ -150,7 +150,17 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set eco_setup_margin 0.02
 set eco_hold_margin 0.05
 
+# Decap stage and final files
+# The database that the decap stage writes, and the one that the final files come from
+set decap_stage 12_eco
+set final_stage 12_eco
+
 # Settings of a grade, which replace those above
 if {[info exists ::env(FLOW_GRADE)]} {
     source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}
+
+# Settings of the memory self-test layout, which replace those above
+if {[info exists ::env(FLOW_MBIST)]} {
+    source [file join [file dirname [info script]] mbist.tcl]
 }

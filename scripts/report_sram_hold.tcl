@@ -63,6 +63,19 @@ dict for {bus slacks} $buses {
 }
 report_line $report [format "  %d of %d SRAM input pins timed, %d failing, worst %.3f ns" \
     $timed [llength $sram_inputs] $failing $worst]
+
+# Sum up the BIST inputs apart, where the self-test drives them
+set bist_slacks {}
+dict for {bus slacks} $buses {
+    if {[string match *_BIST_* $bus]} {
+        lappend bist_slacks {*}$slacks
+    }
+}
+if {[llength $bist_slacks] > 0} {
+    set bist_pins [llength [lsearch -all [lmap pin $sram_inputs {get_property $pin lib_pin_name}] *_BIST_*]]
+    report_line $report [format "  %d of %d BIST input pins timed, %d failing, worst %.3f ns" [llength $bist_slacks] \
+        $bist_pins [llength [lsearch -all -inline -regexp $bist_slacks {^-}]] [tcl::mathfunc::min {*}$bist_slacks]]
+}
 report_line $report ""
 
 # Append the worst paths in full
