@@ -719,9 +719,11 @@ SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap ci-mbist
+.PHONY: ci ci-cases ci-function ci-crossing ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap
+.PHONY: ci-mbist ci-mbist-start
 
-ci: ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods ci-decap ci-mbist
+ci: ci-mbist-start ci-cases ci-function ci-crossing ci-flow ci-equivalence ci-early ci-scan ci-eco ci-g125 ci-bench-periods \
+    ci-decap ci-mbist
 	@echo "ci: every step passed"
 
 ci-cases:
@@ -755,11 +757,38 @@ ci-g125: grade-source build/flow/1_floorplan.odb
 # Release 1.5's function checks, its flow through legal placement with its
 # checks, the proof of its placed netlist against the patched RTL, and its
 # early sign-off
+# make ci starts the function checks in the background before its first step,
+# because they take about 10 minutes, and ci-mbist waits for their verdict at
+# the end; run alone, ci-mbist runs them in the foreground.
+CI_MBIST = $(CI_DIR)/mbist
+CI_MBIST_WAIT_S ?= 3600
+
+ci-mbist-start: mbist-source
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_MBIST).status
+	@( $(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_MBIST) \
+	    > $(CI_MBIST).log 2>&1; echo $$? > $(CI_MBIST).status ) < /dev/null > /dev/null 2>&1 & \
+	echo $$! > $(CI_MBIST).started
+	@echo "ci-mbist: function checks started in the background, log in $(CI_MBIST).log"
+
 ci-mbist: mbist-source build/flow/1_floorplan.odb
-	$(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/mbist
+	@mkdir -p $(CI_DIR)
+	@if [ ! -f $(CI_MBIST).started ]; then \
+	    echo "ci-mbist: running the function checks in the foreground, log in $(CI_MBIST).log"; \
+	    $(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_MBIST) \
+	        > $(CI_MBIST).log 2>&1; echo $$? > $(CI_MBIST).status; \
+	fi
 	$(MBIST_MAKE) ci-flow
 	$(MBIST_MAKE) equivalence NETLIST=$(MBIST_FLOW)/6_detail_place.v EQ_DIR=$(CI_DIR)/mbist_eq
 	$(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --early $(MBIST_FLOW)/6_detail_place.def --out $(CI_DIR)/mbist_early
+	@waited=0; \
+	while [ ! -f $(CI_MBIST).status ] && [ $$waited -lt $(CI_MBIST_WAIT_S) ] \
+	    && kill -0 $$(cat $(CI_MBIST).started 2>/dev/null || echo none) 2>/dev/null; do sleep 10; waited=$$((waited + 10)); done; \
+	rm -f $(CI_MBIST).started; \
+	grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' $(CI_MBIST).log; \
+	test -f $(CI_MBIST).status || { echo "ci-mbist: FAIL, no verdict of the function checks after $$waited s of waiting"; exit 1; }; \
+	echo "ci-mbist: function checks exit $$(cat $(CI_MBIST).status)"; \
+	[ "$$(cat $(CI_MBIST).status)" = 0 ]
 
 # Release 1.4's configurations: lock and design checks (their layouts need the
 # routed databases, which CI does not build)
