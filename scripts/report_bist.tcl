@@ -260,13 +260,24 @@ if {$root ne ""} {
         ($sram_clock_pins), [llength $off_branch] of them off it [lrange $off_branch 0 4]"
 }
 
-# Measure each SRAM's BIST registers from the pins they drive, and its
-# compare tree, between the capture registers and the self-test's own
-# registers, from the capture registers
+# Split the compare logic behind each SRAM's capture registers into the cells
+# that serve that SRAM alone, its compare tree, and those that several SRAMs share
 set own_registers [lmap inst [$block getInsts] {expr {[is_register $inst] && [string match $bist_register_pattern [$inst getName]] ? $inst : [continue]}}]
+set served [dict create]
+set compare_cells [dict create]
+dict for {name row} $sram_rows {
+    foreach inst [cone [lindex $row 2] $own_registers] {
+        dict lappend served [$inst getName] $name
+        dict set compare_cells [$inst getName] $inst
+    }
+}
+set shared [lmap cell [dict keys $served] {expr {[llength [dict get $served $cell]] > 1 ? [dict get $compare_cells $cell] : [continue]}}]
+
+# Measure each SRAM's BIST registers from the pins they drive, and its
+# compare tree from the capture registers
 report_line $report ""
 report_line $report "Distances in um from each BIST register to the nearest pin that it drives, and from each"
-report_line $report "compare tree cell to the nearest capture register of its SRAM, as mean and maximum"
+report_line $report "cell of the SRAM's own compare tree to its nearest capture register, as mean and maximum"
 report_line $report [format "%-28s %6s %6s %15s %6s %6s %15s" SRAM "BIST" "BIST" "registers" "capture" "tree" "tree cells"]
 report_line $report [format "%-28s %6s %6s %7s %7s %6s %6s %7s %7s" "" pins regs mean max regs cells mean max]
 dict for {name row} $sram_rows {
@@ -279,7 +290,7 @@ dict for {name row} $sram_rows {
     set register_distances [lmap inst $registers {tcl::mathfunc::min {*}[lmap pin [dict get $driven [$inst getName]] {distance [centre $inst] $pin}]}]
     set register_mean [expr {[tcl::mathop::+ {*}$register_distances] / [llength $register_distances]}]
     set register_max [tcl::mathfunc::max {*}$register_distances]
-    set tree [cone $captures $own_registers]
+    set tree [lmap cell [dict keys $served] {expr {[dict get $served $cell] eq [list $name] ? [dict get $compare_cells $cell] : [continue]}}]
     if {[llength $tree] > 0 && [llength $captures] > 0} {
         lassign [nearest [lmap inst $tree {centre $inst}] $capture_places] tree_mean tree_max
         set tree_text [format "%6d %7.1f %7.1f" [llength $tree] $tree_mean $tree_max]
@@ -288,6 +299,12 @@ dict for {name row} $sram_rows {
     }
     report_line $report [format "%-28s %6d %6d %7.1f %7.1f %6d %s" $name $pin_count [llength $registers] \
         $register_mean $register_max [llength $captures] $tree_text]
+}
+
+# Report the failure logic that the SRAMs share, which belongs with the controller
+if {[llength $shared] > 0} {
+    lassign [mean_point [lmap inst $shared {centre $inst}]] x y
+    report_line $report [format "shared failure logic: %d cells about (%.1f, %.1f) um" [llength $shared] $x $y]
 }
 
 # Report the controller's registers, which no SRAM's BIST inputs take directly
