@@ -11,6 +11,12 @@ set pin_source_def $::env(PIN_SOURCE_DEF)
 # serve. At 0.62 the logic packed into the middle and left the free sites in
 # the corners, as in release 1.1.
 set place_density 0.38
+# Each self-test bank is fixed under its SRAM's BIST pins, and each failure
+# register under its SRAM's read pins, which draws the compare tree between it
+# and the capture registers. Left to global placement, the data and enable
+# registers drifted up to 700 um into the gaps between the SRAMs, and the
+# trees reached up to 580 um from their capture registers towards the controller.
+set sram_register_pattern {u_mbist.*}
 
 # Clock tree
 # Inside dpd_sram the BIST clock pins share the net of A_CLK and B_CLK, so all

@@ -100,6 +100,8 @@ set place_timing_driven 1
 # from the core's edge in um
 set port_register_edges {}
 set port_register_inset 20.0
+# Registers that are fixed beside the one SRAM that they serve, by name pattern
+set sram_register_pattern ""
 
 # Library name of the timing models, which tells the grades apart
 set view_library dpd
