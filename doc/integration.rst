@@ -142,6 +142,21 @@ from the densest logic. Until a dynamic drop analysis has been run, keep the
 chip's own decoupling near the block's logic (the middle of the block,
 between the SRAMs). *Runs* lists each view with its SHA-256 (run S19).
 
+Release 1.5: memory self-test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds the memory self-test (*Memory self-test* below) and is laid
+out anew at 8.695 ns in release 1.1's slot, with the same outline, signal
+pins, pin order, TopMetal1 straps and feed points, and with decap cells in
+its rows. ``make mbist`` writes its views into ``build/mbist/flow/views``.
+They supersede the 115 MHz views of release 1.1 and release 1.4 for a chip
+that takes the self-test: every view is new, since every cell and wire
+moved, and only the abstract's outline, pins and supply straps are the same.
+The timing models name their library ``dpd_mbist``. The 125 MHz views of
+release 1.4 stay as they are and have no self-test. The port budgets and the
+supply are those of release 1.1, and the registers ``MBIST_CTRL`` and
+``MBIST_STATUS`` are new. *Runs* lists each view with its SHA-256.
+
 Outline, pins and layers
 ------------------------
 
@@ -369,8 +384,9 @@ flip-flops and chain 7 holds 70. In release 1.1 chain 3 holds 281, with the
 two status flip-flops just ahead of the handshake's acknowledge register. No capture-mode patterns have been
 generated.
 
-The SRAMs are outside the scan chains, and their BIST ports are tied off, so
-the chip cannot test the memory arrays through the block:
+The SRAMs are outside the scan chains. In releases 1.0 to 1.4 their BIST
+ports are tied off, so the chip cannot test the memory arrays through those
+blocks (release 1.5 drives them, see *Memory self-test* below):
 
 ==========================================  ====================================
 SRAM pins                                   tied to
@@ -387,3 +403,63 @@ SRAM pins                                   tied to
 ``A_DOUT``                                  open
 ==========================================  ====================================
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+Release 1.5 tests the four SRAMs of the block with March C- at the ``clk``
+frequency, through APB alone. Run it on the tester or at power-up as follows:
+
+1. Keep ``clk`` running at its functional period with ``scan_en`` and
+   ``test_mode`` low and both resets released. The input stream may run on.
+2. Write any value to ``MBIST_CTRL`` (0x010).
+3. Wait at least 10,245 ``clk`` cycles (89.1 us at 8.695 ns) plus one APB
+   transfer, or poll ``MBIST_STATUS`` (0x014) until bit 1 (done) is set.
+4. Read ``MBIST_STATUS``. A passing test reads 0x00000002.
+
+A failing test reads done with a fail bit per SRAM in bits 5:2 (bit 2 for the
+SRAM of reflection tap 0), and bits 18:6 give the word address, the March
+element and the background of the first miscompare (*Goldeneye-DPD
+interface*, section *Memory self-test*). The word address and the bit map in
+*Goldeneye-DPD specification*, section *Backgrounds and the bit map*, place
+the failing row. The fail bits stay until the next start or ``rst_n``, and a
+write to ``MBIST_CTRL`` while a test runs is ignored.
+
+While the test runs, the reflection taps are zero and restart afterwards as
+after a sync strobe, so ``dac_data`` differs from the normal output for about
+10,250 words plus the shortest delay. Run the test while the DAC output is
+not in use, or send a sync strobe after it. Coefficients, the stage states and
+the FIR are kept. ``rst_n`` stops a test at once and leaves the SRAM contents
+undefined, which the history masks. ``test_mode`` stops the BIST inputs, so
+after scan assert ``rst_n`` and ``presetn`` before lowering ``test_mode`` and
+before starting a test.
+
+The self-test does not reach the SRAMs' functional inputs (``A_ADDR``,
+``A_DIN``, ``A_MEN``, ``A_WEN``, ``B_ADDR``, ``B_MEN``, ``B_REN``) or their
+hold delay cells, and scan shift does not observe them. To test them at speed,
+run a stream check after the self-test: set all four reflection gains to
+non-zero values with delays that differ in every address bit (the testbench's
+cases use 8, 9, 10, 11 and 33, 257, 1000, 9), feed at least 1,100 words of
+varied data after a sync strobe, and compare ``dac_data`` with the reference
+model word by word. A fault on a functional address or data pin of one SRAM
+then shows as wrong words from that tap. Without such a check these pins are
+not covered.
+
+With the self-test the SRAM pins are driven as follows:
+
+==========================================  ====================================
+SRAM pins                                   driven by
+==========================================  ====================================
+``A_BIST_CLK``, ``B_BIST_CLK``              ``clk``, the same net as ``A_CLK``
+                                            and ``B_CLK``
+``A_BIST_EN``, ``B_BIST_EN``                the self-test, forced low while
+                                            ``test_mode`` is high
+``A_BIST_MEN``, ``A_BIST_WEN``,             the self-test's BIST registers of
+``A_BIST_ADDR``, ``A_BIST_DIN``,            that SRAM
+``B_BIST_MEN``, ``B_BIST_REN``,
+``B_BIST_ADDR``
+``A_BIST_BM``                               all ones
+``A_BIST_REN``, ``B_BIST_WEN``,             0
+``B_BIST_DIN``, ``B_BIST_BM``
+``A_MEN``, ``A_WEN``                        1 except during a test (tied high
+                                            before release 1.5)
+==========================================  ====================================

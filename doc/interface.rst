@@ -51,12 +51,16 @@ read back as the 12 or 10 bits written, not sign-extended.
 ==========================  ========  ======  ==================  ==========================
 address                     name      access  field               reset
 ==========================  ========  ======  ==================  ==========================
-0x000                       ID        RO      31:0                0x44504402 (release 1.1)
+0x000                       ID        RO      31:0                0x44504403 (release 1.5)
 0x004                       CONFIG    RO      2:0 ``FIR_TAPS``,   ``FIR_TAPS``, 10
                                               15:8 latency
 0x008                       COMMIT    WO      any write commits   reads as 0
 0x00C                       STATUS    RW1C    0 clamped high,     0
                                               1 clamped low
+0x010                       MBIST_    WO      any write starts    reads as 0
+                            CTRL              a memory self-test
+0x014                       MBIST_    RO      18:0, see *Memory   0
+                            STATUS            self-test*
 0x100, 0x140                DECAY     RW      11:0 ``d``          0
 0x104, 0x144                DECAY2    RW      11:0 ``d2``         0
 0x108, 0x148                WEIGHT0   RW      11:0 ``w0``         0
@@ -76,6 +80,9 @@ the next commit.
 
 ``STATUS`` and the revision in ``ID`` came with release 1.1. Release 1.0 reads
 0x44504401 at ``ID`` and answers an access to 0x00C with ``pslverr``.
+``MBIST_CTRL`` and ``MBIST_STATUS`` came with release 1.5, which reads
+0x44504403 at ``ID``. Releases 1.1 to 1.4 read 0x44504402 and answer an access
+to 0x010 or 0x014 with ``pslverr``.
 
 Clamp status
 ~~~~~~~~~~~~
@@ -116,7 +123,7 @@ A transfer ends with ``pslverr`` high, and changes nothing, when:
 * its address is not in the map (including ``TAP`` registers with
   ``i >= FIR_TAPS`` and addresses above 0x31C),
 * ``paddr[1:0]`` is not zero,
-* it writes a read-only register (``ID``, ``CONFIG``),
+* it writes a read-only register (``ID``, ``CONFIG``, ``MBIST_STATUS``),
 * the ``clk`` domain is in reset, as seen by the slave (see below).
 
 ``prdata`` is zero when ``pslverr`` is high. ``prdata`` and ``pslverr`` are
@@ -229,3 +236,77 @@ both resets                             both sides restart from idle
 stray acknowledge                       an acknowledge whose tag does not match the current transfer is
                                         ignored
 ======================================  ================================================================
+
+Memory self-test
+----------------
+
+Release 1.5 adds a self-test of the four history SRAMs (*Goldeneye-DPD
+specification*, section *Release 1.5: memory self-test*). Any write to
+``MBIST_CTRL`` starts it, and ``MBIST_STATUS`` reports its progress and
+result. The test runs at the ``clk`` period, for 10,245 clocks from the edge
+``S`` on which the core performs the write to the edge ``E = S + 10,245`` on
+which done is set, and the filter keeps running.
+
+=====  ==========  ======================================================================
+bit    name        meaning
+=====  ==========  ======================================================================
+0      running     a test runs; set at ``S``, cleared at ``E``
+1      done        a test has ended since the last start; set at ``E``
+5:2    fail        one bit per SRAM (bit 2 + ``k`` for tap ``k``): a read of that SRAM
+                   miscompared in the last test; sticky until the next start
+14:6   address     word address of the first miscompare
+17:15  element     March element (0 to 5) of the first miscompare
+18     background  background of the first miscompare: 0 solid, 1 checkerboard
+=====  ==========  ======================================================================
+
+Bits 31:19 read as 0. Bits 18:2 read as 0 until a miscompare and are cleared at
+the next start. A read returns the register as it stood before the edge on
+which the core performs it. A write to ``MBIST_CTRL`` performed while running
+is set is ignored and ends normally, without ``pslverr``. ``MBIST_CTRL`` reads
+as 0, and a write to ``MBIST_STATUS`` ends with ``pslverr``.
+
+Output during a test
+~~~~~~~~~~~~~~~~~~~~
+
+The reflection taps see no history while a test runs. The output word that
+appears on ``dac_data`` right after edge ``S + 7`` (its input word sampled at
+``S - 3``) is the first with zero from all four taps. After the test the
+history restarts as after a sync strobe whose tagged word is the one sampled at
+``E - 4``, which appears right after edge ``E + 6``. A tap of delay ``D_k`` then
+contributes to output sample ``n`` only if sample ``n - D_k`` is a sample of
+that word or a later one. The last word with zero from all four taps is
+therefore the one that appears right after edge ``E + 5 + floor(D_min / 2)``,
+where ``D_min`` is the shortest delay in force (edge ``E + 9`` for
+``D_min`` = 8). Every other word is filtered as usual: the stage states and
+the FIR are not cleared, and the latency stays 10 cycles. A reflection gain of
+zero of course also gives a zero tap.
+
+Events during a test
+~~~~~~~~~~~~~~~~~~~~
+
+===============================  ==================================================================
+event                            outcome
+===============================  ==================================================================
+``rst_n`` asserted alone         the test stops at once, every ``*_BIST_EN`` falls with every
+                                 enable, and ``MBIST_STATUS`` reads 0; the history restarts as after
+                                 any reset, which masks the undefined SRAM contents; an access in the
+                                 first cycle after the reset ends is answered as after any ``rst_n``
+                                 (*Resets and the APB handshake*), and a later start runs a full test
+``presetn`` asserted alone       the test runs on and its status is kept, because it belongs to the
+                                 ``clk`` domain; the first transfer after ``presetn`` is served as
+                                 after any ``presetn`` and reads the status as it stands
+write to ``MBIST_CTRL`` during   waits in the access phase, like any other transfer, until the
+a commit                         commit has loaded, then starts the test
+write to ``MBIST_CTRL`` during   ignored; the running test goes on and its result is kept
+a test
+commit during a test             loads the new coefficients at its word as usual; new delays take
+                                 effect for the reads after the test; the test goes on
+sync strobe during a test        clears the states at its tagged word as usual; the test goes on; if
+                                 the tagged word reaches the history after ``E``, the history
+                                 restarts at that word instead
+``test_mode`` raised             every ``*_BIST_EN`` falls at once and stays low while ``test_mode``
+                                 is high; the SRAM contents are undefined afterwards, and every
+                                 register holds scan data, so you must assert ``rst_n`` and
+                                 ``presetn`` before you lower ``test_mode``, as after any scan test
+back-to-back tests               a write performed at ``E + 1`` or later starts the next test
+===============================  ==================================================================
