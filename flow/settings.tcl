@@ -73,7 +73,8 @@ set scan_out_bus scan_out
 # Flops that may not end a chain: the first stages of the signal and reset
 # synchronisers, and flops that reset leaves unknown (SRAM read capture and
 # the two registers of the APB handshake), which would make scan_out unknown after reset.
-set scan_last_forbidden {*stage1* *stage\[0\]* *u_history.capture* *u_history.previous_high*
+# The braces keep the backslashes of a pattern with brackets, which list parsing would drop.
+set scan_last_forbidden {*stage1* {*stage\[0\]*} *u_history.capture* *u_history.previous_high*
     *u_history.tap_even* *u_history.tap_odd* *u_apb.apb_addr* *u_apb.apb_wdata* *u_apb.apb_write*
     *u_apb.apb_tag* *u_regs.core_rdata* *u_regs.core_err* *u_regs.core_tag*}
 set scan_band_height 37.8
