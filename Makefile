@@ -625,7 +625,18 @@ mbist-decap-map:
 	MAGICK_THREAD_LIMIT=$(THREADS) magick $(MBIST_FLOW)/decap_map.ppm -colors 8 PNG8:doc/dpd_mbist_decap_map.png
 	@ls -l doc/dpd_mbist_decap_map.png
 
+# Memory pin checks, planted memory faults and starts around the test's end
+# The checker holds the testbench and reaches into the SRAM models and pins,
+# which sign-off's bench may not, so it runs here and in the faults that only
+# it catches.
+.PHONY: mbist-memory-check
+
+mbist-memory-check: mbist-source
+	DESIGN_JSON=$(MBIST_DIR)/design.json MBIST_CHECK_DIR=$(MBIST_DIR)/memory_check \
+	    bash $(MBIST_SRC)/tests/mbist/check_memories.sh
+
 own-checks-mbist:
+	$(MAKE) --no-print-directory mbist-memory-check
 	$(MBIST_MAKE) check-floorplan
 	$(MBIST_MAKE) feed-trial
 	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(MBIST_FLOW)/views/dpd.lef

@@ -70,15 +70,15 @@ what = "unread_input"
 names = ["pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no register is wider than 12 bits, and COMMIT takes any write, so write data bits 31:12 are never read"
 
-# Deliberate bench faults of release 1.1, planted in the copy with both patches
-# Release 1.0's faults, at the ports of dut
+# Deliberate bench faults, planted in the copy with both patches
+# Release 1.0's and 1.1's faults, with the run names of release 1.5
 [[fault]]
 patch = "build/mbist/faults/latency_plus_one.patch"
-fails = "bench:run/test=stream,case=identity"
+fails = "bench:run/test=stream,case=identity,typical,extreme,floor_residue,echo_tail"
 
 [[fault]]
 patch = "build/mbist/faults/output_bit_flip.patch"
-fails = "bench:run/test=stream,case=identity"
+fails = "bench:run/test=stream,case=identity,typical,extreme,floor_residue,echo_tail"
 
 [[fault]]
 patch = "build/mbist/faults/valid_dropped.patch"
@@ -86,7 +86,7 @@ fails = "bench:run/test=workload,case=workload"
 
 [[fault]]
 patch = "build/mbist/faults/sync_ignored.patch"
-fails = "bench:run/test=stream,case=extreme"
+fails = "bench:run/test=stream,case=identity,typical,extreme,floor_residue,echo_tail"
 
 [[fault]]
 patch = "build/mbist/faults/first_word_lost.patch"
@@ -110,7 +110,7 @@ fails = "bench:run/test=r6"
 
 [[fault]]
 patch = "build/mbist/faults/valid_follows_input.patch"
-fails = "bench:run/test=stream,case=floor_residue,echo_tail"
+fails = "bench:run/test=stream,case=identity,typical,extreme,floor_residue,echo_tail"
 
 [[fault]]
 patch = "build/mbist/faults/error_after_core_reset.patch"
@@ -120,7 +120,6 @@ fails = "bench:run/test=reset_races"
 patch = "build/mbist/faults/cut_read_zeroed.patch"
 fails = "bench:run/test=reset_races"
 
-# Faults in the clamp status
 [[fault]]
 patch = "build/mbist/faults/status_lost_clear.patch"
 fails = "bench:run/test=registers"
@@ -173,6 +172,51 @@ fails = "bench:run/test=r6"
 patch = "build/mbist/faults/status_same_tag_skipped.patch"
 fails = "bench:run/test=apb_reset"
 
-# Faults in the memory self-test
-# The testbench's faults of the self-test go here, each with the run that
-# catches it, once the self-test patch carries them.
+# Faults in the memory self-test, caught at the ports
+[[fault]]
+patch = "build/mbist/faults/mbist_address_short.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "build/mbist/faults/mbist_start_while_running.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "build/mbist/faults/mbist_status_cleared_by_presetn.patch"
+fails = "bench:run/test=mbist_resets"
+
+[[fault]]
+patch = "build/mbist/faults/mbist_functional_address_bit3.patch"
+fails = "bench:run/test=mbist_stream,case=mbist_near,mbist_far,mbist_mixed"
+
+# Faults in the memory self-test that only the memory checker sees, run on
+# its own with the planted memory faults and the starts around E
+[[fault]]
+name = "mbist_compare_stuck_pass"
+patch = "build/mbist/faults/mbist_compare_stuck_pass.patch"
+command = "DESIGN_JSON=build/mbist/design.json MBIST_CHECK_DIR=build/mbist/memory_check bash build/mbist/src/tests/mbist/check_memories.sh faults"
+says = "test=mbist_faults,watchdog_us=60000: FAIL"
+
+[[fault]]
+name = "mbist_background_not_inverted"
+patch = "build/mbist/faults/mbist_background_not_inverted.patch"
+command = "DESIGN_JSON=build/mbist/design.json MBIST_CHECK_DIR=build/mbist/memory_check bash build/mbist/src/tests/mbist/check_memories.sh faults"
+says = "test=mbist_faults,watchdog_us=60000: FAIL"
+
+[[fault]]
+name = "mbist_direction_reversed"
+patch = "build/mbist/faults/mbist_direction_reversed.patch"
+command = "DESIGN_JSON=build/mbist/design.json MBIST_CHECK_DIR=build/mbist/memory_check bash build/mbist/src/tests/mbist/check_memories.sh faults"
+says = "test=mbist_faults,watchdog_us=60000: FAIL"
+
+[[fault]]
+name = "mbist_read_with_write"
+patch = "build/mbist/faults/mbist_read_with_write.patch"
+command = "DESIGN_JSON=build/mbist/design.json MBIST_CHECK_DIR=build/mbist/memory_check bash build/mbist/src/tests/mbist/check_memories.sh faults"
+says = "ports A and B both address word"
+
+[[fault]]
+name = "mbist_enable_early"
+patch = "build/mbist/faults/mbist_enable_early.patch"
+command = "DESIGN_JSON=build/mbist/design.json MBIST_CHECK_DIR=build/mbist/memory_check bash build/mbist/src/tests/mbist/check_memories.sh faults"
+says = "A_BIST_EN 0 to 1 with port A enables"
