@@ -594,7 +594,7 @@ MBIST_SOURCE_MAKE = $(MAKE) --no-print-directory -C $(MBIST_SRC)
 MBIST_NETLIST = $(abspath $(MBIST_FLOW)/final.v)
 MBIST_SIM = build/sim_mbist
 # Decap placed by release 1.5's layout, the figure of its open item
-MBIST_DECAP_FLOOR_PF = 1965.1
+MBIST_DECAP_FLOOR_PF = 1968.8
 
 .PHONY: mbist-source mbist bist-report mbist-decap-budget mbist-decap-map own-checks-mbist
 
