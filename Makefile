@@ -635,6 +635,8 @@ mbist-memory-check: mbist-source
 	DESIGN_JSON=$(MBIST_DIR)/design.json MBIST_CHECK_DIR=$(MBIST_DIR)/memory_check \
 	    bash $(MBIST_SRC)/tests/mbist/check_memories.sh
 
+MBIST_SIGNOFF_OUT ?= build/signoff/dpd-mbist
+
 own-checks-mbist:
 	$(MAKE) --no-print-directory mbist-memory-check
 	$(MBIST_MAKE) check-floorplan
@@ -651,7 +653,7 @@ own-checks-mbist:
 	$(MBIST_MAKE) equivalence NETLIST=$(MBIST_FLOW)/final.v EQ_DIR=$(MBIST_DIR)/eq_final
 	$(MBIST_MAKE) equivalence-fault NETLIST=$(MBIST_FLOW)/final.v EQ_FAULT_DIR=$(MBIST_DIR)/eq_fault
 	$(MAKE) --no-print-directory mbist-decap-budget
-	$(MBIST_MAKE) views-check SIGNOFF_OUT=build/signoff/dpd-mbist
+	$(MBIST_MAKE) views-check SIGNOFF_OUT=$(MBIST_SIGNOFF_OUT)
 	@head -n 1 $(MBIST_FLOW)/reports/final_func_slow_iir_loop.rpt
 
 # Map of logic, decap cells and fillers over each decap layout
