@@ -860,6 +860,237 @@ Assumptions
 * The decap is spread with the logic that it serves, so the rail resistance
   between a cell and its decap is neglected.
 
+Release 1.5: memory self-test
+-----------------------------
+
+Release 1.5 lets the chip test the four history SRAMs of the block at the
+functional clock through APB alone, on its tester or at power-up. A self-test
+unit, ``dpd_mbist``, runs March C- on all four SRAMs at once through the
+macros' own BIST inputs, compares the read data in the capture registers that
+``dpd_history`` already has under each SRAM's pin edge, and reports the result
+in ``MBIST_STATUS`` (*Goldeneye-DPD interface*, section *Memory self-test*).
+``ID`` reads revision 3. The ports, the filter function, the latency and every
+other register are those of release 1.1, and the block is laid out anew in
+release 1.1's slot at 8.695 ns. The RTL change is a patch applied after the
+clamp status patch.
+
+March and its order
+~~~~~~~~~~~~~~~~~~~
+
+The test runs March C- twice, first with the solid background and then with
+the checkerboard. ``0`` below means the background's value of a bit and ``1``
+its complement.
+
+=======  ==============  =========  ===========  ==========
+element  operations      addresses  operations   operations
+                                    per address  per pass
+=======  ==============  =========  ===========  ==========
+0        ``w0``          0 to 511   1            512
+1        ``r0, w1``      0 to 511   2            1,024
+2        ``r1, w0``      0 to 511   2            1,024
+3        ``r0, w1``      511 to 0   2            1,024
+4        ``r1, w0``      511 to 0   2            1,024
+5        ``r0``          0 to 511   1            512
+=======  ==============  =========  ===========  ==========
+
+Each pass has 5,120 operations, and the test has 10,240. Exactly one port
+operation is issued per clock, in March order. Port B reads through
+``B_BIST_*`` and port A writes through ``A_BIST_*``, the directions that the
+function uses. Within an element of two operations, port B reads word ``a``,
+port A writes word ``a`` on the next edge, and port B reads the next word on
+the edge after, so every read sees every earlier write and the two ports are
+never enabled on the same edge. One 9-bit address register per SRAM drives
+both ``A_BIST_ADDR`` and ``B_BIST_ADDR``. The next element, and the
+checkerboard pass after the solid one, follow on the next clock without a gap.
+
+Write data comes from two registers per SRAM, one for the even and one for
+the odd data bits, each fanned out to 16 pins of ``A_BIST_DIN``. Both carry
+the same value, and the split only halves the fanout. ``A_BIST_BM`` is tied
+high, and port A's BIST read enable and port B's BIST write enable, data and
+mask are tied low.
+
+Backgrounds and the bit map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solid background writes 0 into every bit for ``w0`` and 1 for ``w1``. The
+checkerboard is defined by the cells' physical places, so it rests on the
+memory's bit map, which was read from the kit's netlist and layout of
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (run T1):
+
+* The array is 128 rows by 128 columns in two halves of 64 columns, with the
+  row decoders between them. Bits 0 to 15 lie in the left half and bits 16
+  to 31 in the right one, and every word line runs through both.
+* The word line is selected by ``a[8:2]``, and rows lie in address order.
+  Each data bit has four columns side by side, selected by ``a[1:0]``, so the
+  column mux is 4 and words ``4r`` to ``4r + 3`` share row ``r``. (The
+  datasheet's "column mux 2" counts the column address bits.)
+* Along a row, the right half holds bit 16's columns for ``a[1:0]`` = 0 to 3
+  from the centre out, then bit 17's, and so on. The left half is its mirror
+  image.
+* No bit line or cell stores the complement: a 1 written is a 1 in every
+  cell.
+
+Under this map the pattern ``p(a) = a[0] XOR a[2]``, written into every bit
+of word ``a``, gives every cell the opposite value of each of its four
+neighbours, across the tap strips too. The plan's ``a[0] XOR a[1]`` assumed a
+column mux of 2, and on the real map it gives stripes of two columns and
+equal values in neighbouring rows. The checkerboard's ``w0`` writes ``p(a)``
+into every bit and ``w1`` writes its complement.
+
+The map was read from the netlist's decoders and from the layout's labels and
+shapes. The word-line and bit-line links between the decoders, the column
+circuits and the array were matched by position, not extracted, and only the
+lowest band of 16 rows was extracted. Neither LVS nor a circuit simulation of
+the macro was run.
+
+Schedule of a test
+~~~~~~~~~~~~~~~~~~
+
+Edge ``S`` is the ``clk`` edge on which the core performs the write to
+``MBIST_CTRL`` (*Goldeneye-DPD interface*, section *Transfer timing*). Every
+figure below counts from it. The SRAM samples an operation one edge after the
+BIST registers issue it.
+
+===============  ==============================================================
+edge             event
+===============  ==============================================================
+``S``            running set, done and the fail fields cleared, the
+                 history's test window opens
+``S + 1``        the functional memory enables of both ports are held low
+                 from here on
+``S + 2``        ``A_BIST_EN`` and ``B_BIST_EN`` rise
+``S + 3 + k``    operation ``k`` (0 to 10,239) issued; the SRAM performs it at
+                 ``S + 4 + k``
+``S + 10,242``   last operation (``r0`` of word 511, element 5, checkerboard)
+                 issued
+``S + 10,243``   BIST memory enables low from here on
+``S + 10,244``   ``A_BIST_EN`` and ``B_BIST_EN`` fall
+``E``            done set, running cleared, the last compare in the fail
+                 fields, the history's test window closes (``E = S + 10,245``)
+``E + 1``        functional memory enables released
+===============  ==============================================================
+
+A test therefore takes **10,245 clocks** from ``S`` to ``E``, 89.08 us at
+8.695 ns. ``MBIST_STATUS`` shows done from the first read performed after
+``E``. The APB transfers that start the test and read its status add their
+own handshake time (*Goldeneye-DPD interface*, section *Transfer timing*).
+
+Compare
+~~~~~~~
+
+A read performed by the SRAM at edge ``t`` is loaded into the capture register
+of its tap at edge ``t + 1``, as in function, and compared at edge ``t + 2``,
+when the fail bit of that SRAM and the first-failure fields are updated. The
+expected word is the element's ``0`` or ``1`` for the address, carried beside
+the read in two register stages. One compare tree per SRAM XORs the 32 captured
+bits with the expected bit and ORs the result. The tree's inputs are the
+capture register ANDed with a compare enable that is high only in a cycle that
+holds a test read, so outside a test the tree stays at zero and does not
+switch with the cascade data.
+
+A fail bit is sticky until the next start. The first-failure fields take the
+address, element and background of the first edge on which any SRAM
+miscompares, and keep them to the end of the test. If several SRAMs miscompare
+on that edge, each sets its fail bit and they share the fields.
+
+Switching the memories to their BIST inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST clock pins of each port take the same ``clk`` net as the functional
+clock pin inside ``dpd_sram``, so each SRAM stays one load group of the SRAM
+clock branch. The macro selects its internal clock and inputs by
+``*_BIST_EN``, and its Liberty has no timing check on ``*_BIST_EN``, so no
+timing report covers the switch. ``*_BIST_EN`` therefore changes only on an
+edge at which both the functional and the BIST memory enables of that port
+(``A_MEN``, ``A_WEN``, ``A_BIST_MEN``, ``A_BIST_WEN``, and ``B_MEN``,
+``B_REN``, ``B_BIST_MEN``, ``B_BIST_REN``) were low in the cycle before and
+stay low in the cycle after. The schedule above meets this at ``S + 2`` and
+``S + 10,244``. A reset of the ``clk`` domain and ``test_mode`` are the only
+exceptions: ``rst_n`` clears the BIST registers at once, and ``test_mode``
+forces every ``*_BIST_EN`` low through a gate at the macro pins while it is
+high. After scan every register holds scan data, so the chip asserts both
+resets before it lowers ``test_mode``.
+
+In release 1.1, ``A_MEN`` and ``A_WEN`` are tied high and port A writes on
+every clock. In release 1.5 both follow the history's test window, so they are
+low from ``S + 1`` to ``E``. ``B_MEN`` and ``B_REN`` are the read enables of
+release 1.1, forced low in the same cycles.
+
+History during a test
+~~~~~~~~~~~~~~~~~~~~~
+
+While the window is open, the history takes no cascade word and every tap is
+masked. A word whose read address is formed (its edge 4) at ``S + 1`` to
+``E`` clears the write pointer and the fill counter as a clear tag does, so it
+reads nothing and gets zero from all four taps. The last such word, at edge 4
+on ``E``, is written at address 0 as the first word of the restarted history.
+The loops, the FIR, ``dac_data`` and ``dac_valid`` run on, the latency stays
+10 cycles, and no coefficient changes. The filter's states are not cleared.
+
+In terms of output samples, a tap of delay ``D_k`` contributes to output
+sample ``n`` only if the cascade sample ``n - D_k`` belongs to the restart
+word or a later one, exactly as after a sync strobe whose tagged word is the
+restart word. A sync strobe or a commit during a test acts as usual on every
+unit that it reaches and does not end the test. The words on ``dac_data``
+that this affects are given in *Goldeneye-DPD interface*, section *Memory
+self-test*.
+
+Timing of the BIST inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST inputs carry the macro's hold requirement of 0.91 to 1.01 ns at the
+slow corner, against 0.13 to 0.32 ns of clock-to-output of a flip-flop, as the
+functional inputs do (design review R7). The SRAM clock branch runs about
+0.8 ns ahead of the register trees and relieves most of it, and delay cells
+close the rest. The BIST registers therefore sit beside their SRAM and take
+leaves of the ordinary register tree, never the SRAM branch, which would lose
+that lead and fail hold in ``shift``. Hold is met at every BIST input in
+``func`` and ``shift``, at slow and fast. Setup has the whole cycle, because
+every BIST input comes straight from a register.
+
+Registers, clock gate and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The self-test adds 126 registers and 581 cells to the synthesized netlist
+(32,144 cells and 2,152 registers against release 1.1's 31,563 and 2,026),
+and 9,490 um2 of cell area before the registers become scan flip-flops, about
+1,800 um2 more after. The plan had estimated about 190 registers and 1,200
+cells. The sequencer and the result fields have 37 registers, each SRAM's
+bank of BIST registers has 14, the two stages that carry each read to its
+compare have 30, and the history's restart tag has 3.
+At the workload, sign-off's power analysis of the routed block gives
+59.15 mW, against 58.30 mW for release 1.1 and 58.35 mW for release 1.1 with
+decap (runs S25 and S19). The SRAMs take 35.35 mW in both. The cells named
+for the self-test take 0.016 mW, since their clock is gated and their compare
+inputs are held. The rest of the rise, about 0.8 mW in the standard cells,
+comes with the new layout, whose logic is spread over every row to make room
+for decap beside it, so that its nets and clock tree are longer.
+
+Every register of ``dpd_mbist`` sits behind one clock gate that is open only
+on the edges from ``S`` to ``E + 1``, and in reset, so the self-test costs
+the workload only the gates' leakage and the clock gate's own load. Every new
+flip-flop is a scan flip-flop in the seven ``clk`` chains, and the clock gate
+opens during shift. The start and the status pass through the existing APB
+handshake, so there is no new clock-domain crossing.
+
+What the test covers
+~~~~~~~~~~~~~~~~~~~~
+
+The test covers the four arrays with their decoders, sense amplifiers and
+write drivers as the BIST inputs reach them, the macros' BIST inputs, and
+``B_DOUT`` up to the capture registers. March C- detects stuck-at,
+transition, address decoder faults, and inversion and idempotent coupling
+faults between any two cells, including the neighbouring-word coupling of
+two cells in one row.
+
+It does not cover the functional SRAM inputs (``A_ADDR``, ``A_DIN``,
+``A_MEN``, ``A_WEN``, ``B_ADDR``, ``B_MEN``, ``B_REN``) or their hold delay
+cells, because the test drives the BIST pins instead, and scan shift does not
+observe them either. A stream with reflection taps at delays that exercise
+every address bit, compared against the reference model, covers them at
+speed (*Goldeneye-DPD integration notes*, section *Memory self-test*).
+
+
 Units
 -----
 
@@ -875,6 +1106,8 @@ unit               contents
 ``dpd_sync_ctrl``  ``dac_sync`` capture, transport and clear tag
 ``dpd_apb``        APB slave and its half of the handshake (``pclk``)
 ``dpd_regs``       core half of the handshake, shadow registers, commit
+``dpd_mbist``      memory self-test: March sequencer, BIST registers and
+                   compare trees of the four SRAMs (release 1.5)
 wrappers           ``dpd_sram``, ``dpd_clock_gate``, ``dpd_sync_cell``,
                    ``dpd_reset_sync``
 =================  ============================================================
