@@ -275,3 +275,85 @@ R37    minor     the stage's spacing query never refused a site, and    probes a
 Two figures of the new section were corrected as well: the core is
 1,946,793 um2, and the simulated decap capacitance is 74% of the oxide
 figure at the typical corner and 70% at the slow one.
+
+Release 1.5: memory self-test
+-----------------------------
+
+The plan's section on the memory self-test was reviewed before any design
+work by a reviewer who had not written it, against the rest of the plan, the
+kit's SRAM datasheet, model and Liberty, and the released RTL. The plan
+carried the fixes of findings M1 to M6 before the specification was written.
+
+=====  ========  =====================================================  ===========================================  ==========================================
+id     severity  failing case                                           fix                                          covered by
+=====  ========  =====================================================  ===========================================  ==========================================
+M1     serious   port B reading word ``a + 1`` on the edge on which     one port operation per clock in March        bench run ``mbist``: coupling faults
+                 port A writes word ``a``: a 0-to-1 write into word     order (read ``a``, write ``a``, read         between neighbouring words in both
+                 100 that forces bit 7 of word 101 escapes, and at      ``a + 1``), one address register per SRAM    directions, each caught with its
+                 the change from element 2 to 3 both ports address      for both BIST address inputs, 10,245         address and element; the assertion that
+                 word 511 on one edge, a false failure in every run     clocks                                       the ports never address one word on one
+                                                                                                                     edge; ``FIGURE mbist_cycles``
+M2     minor     the capture registers load ``B_DOUT`` on every edge,   compare inputs ANDed with a compare enable   sign-off's power check at the workload
+                 so 128 XOR gates and four OR trees toggle with the     that is high only for a test read            (run S25: 59.15 mW, of which 0.016 mW
+                 cascade data in function, about 0.1 mW                                                              in the self-test's named cells)
+M3     minor     the plan named the early SRAM branch as the cause of   the cause is the macro's hold against a      sign-off's hold at every BIST input in
+                 the BIST input hold, inviting BIST registers on that   flip-flop's clock-to-output; BIST            ``func`` and ``shift`` (runs S23, S26);
+                 branch, which fail hold in ``shift`` by 0.6 to 0.7 ns  registers take leaves of the ordinary        the flow's report of the 216 BIST inputs
+                                                                        register tree                                and its clock check (no BIST register
+                                                                                                                     on the SRAM branch)
+M4     minor     ``test_mode`` rising mid-test drops ``*_BIST_EN``      ``test_mode`` forces every ``*_BIST_EN``     bench run ``mbist_resets``: ``test_mode``
+                 with BIST enables high; after shift the controller     low at the macro pins; the chip asserts      mid-test, shift, ``rst_n``, a passing
+                 holds scan data that lowering ``test_mode`` would      ``rst_n`` before lowering ``test_mode``      test; the four-state reset run with no
+                 apply to the macros                                                                                 BIST input unknown
+M5     minor     the checkerboard ``(a + b) mod 2`` by logical bit is   the pattern follows the bit map read from    run T1 and ``scripts/checkerboard_map.py``
+                 no physical checkerboard with a column mux of 2        the kit's netlist and layout: the column     (``a0^a1`` fails, ``a0^a2`` passes);
+                                                                        mux is 4, so ``a[0] XOR a[2]`` on every      bench run ``mbist`` checks the written
+                                                                        bit (the plan's ``a[0] XOR a[1]`` assumed    pattern against the map
+                                                                        a mux of 2 and gives stripes, run T1)
+M6     minor     an open on SRAM 2's functional write address bit 3     the specification states what the test       bench run ``mbist_stream`` with a fault
+                 passes the self-test and scan shift, and tap 2 then    covers; the integration notes give the       on a functional address bit planted in
+                 reads wrong words                                      chip a stream check with echo taps at        the SRAM wrapper: the self-test passes
+                                                                        delays that exercise every address bit       and the stream check fails
+=====  ========  =====================================================  ===========================================  ==========================================
+
+A reviewer who had written neither the RTL nor the testbench then had the
+specification's new section, the interface, the patch and the testbench, and
+worked cases through them: each row of the event table at its worst edge
+(``rst_n`` and ``presetn`` alone mid-test with an access in the first cycle
+after each, a start during a commit, during a test, at ``E`` and at
+``E + 1``, a commit and sync strobes tagging words just before, at and after
+the restart word, ``test_mode`` mid-test), the March's element changes and
+the ``*_BIST_EN`` rule at ``S + 2`` and ``S + 10,244`` and back to back, the
+compare's alignment up to the last read, the window's first and last word at
+``D_min`` of 8 and 9, the status fields, every planted fault and the memory
+fault injection. The RTL matched the specification in every case. The faults
+below were shown.
+
+=====  ========  =====================================================  ===========================================  ==========================================
+id     severity  failing case                                           fix                                          covered by
+=====  ========  =====================================================  ===========================================  ==========================================
+R38    serious   the memory checker still wrote its expectation with    the checker follows the specification's      ``make mbist-memory-check`` on the clean
+                 the plan's ``a[0] XOR a[1]``, so it failed the         bit map, ``a[0] XOR a[2]``                   copy: 13 of 13 runs pass, 54 complete
+                 correct design with 1,280 errors per SRAM                                                           tests in March order, 0 pin errors
+R39    serious   a ``*_BIST_EN`` switched one edge early passed every   the five faults that only the checker sees   the faults check of ``dpd-mbist``: each
+                 sign-off bench run, and the memory checker, which      are sign-off faults whose command runs the   of the five fails the checker with its
+                 alone sees the pins, ran nowhere automatically         checker; ``mbist-memory-check`` is one of    message, and the command passes on a
+                                                                        the configuration's own checks               clean copy
+R40    minor     no planted fault first failed at element 4 or 5 or     nine more planted faults: the three other    ``+test=mbist_faults``: every field of
+                 in the checkerboard pass, so a status with bits 17     idempotent coupling kinds, and faults that   51 planted faults equals the checker's
+                 and 18 stuck at 0 survived every run                   act from the checkerboard pass on            own March run (bits 17 and 18 seen set
+                                                                                                                     and clear)
+R41    minor     no run started a test exactly at ``E`` or ``E + 1``    the checker forces a start on ``E`` (must    ``+test=mbist_faults``: the start at ``E``
+                                                                        be ignored) and on ``E + 1`` (must start)    is ignored, the one at ``E + 1`` runs a
+                                                                                                                     full test with the switch rule held
+R42    minor     the specification's cost paragraph had no power        the power figure from sign-off's workload    sign-off's power check of ``dpd-mbist``
+                 figure                                                 run is stated
+=====  ========  =====================================================  ===========================================  ==========================================
+
+Two faults of the port-level runs were found after the review. A start that
+did not clear the fail fields, and a BIST select that ignored ``test_mode``,
+survived as mutants, so ``mbist_resets`` raises ``test_mode`` alone for 800
+clocks inside element 1 and checks the failing status and the clean test
+that follows. The same run failed on the routed netlist, because a scan shift
+loads the APB slave's flip-flops, ``pready`` among them, while the bus
+monitor was watching; the monitor now rests during the shift.
