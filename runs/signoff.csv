@@ -44,6 +44,22 @@ dpd-eco,setup_slack_ns,0.986998
 dpd-eco,synth_cells,31559
 dpd-eco,timed_endpoints,12660
 dpd-eco,wire_length_um,1.3836e+06
+dpd-mbist,bench_latency_cycles,10
+dpd-mbist,bench_mbist_cycles,10245
+dpd-mbist,bench_samples_per_cycle,2
+dpd-mbist,cell_area_um2,461197
+dpd-mbist,core_area_um2,1.94679e+06
+dpd-mbist,die_area_um2,1.99698e+06
+dpd-mbist,excepted_endpoints,5740
+dpd-mbist,exceptions,20
+dpd-mbist,hold_slack_ns,0.102044
+dpd-mbist,max_delays_ns,68.695
+dpd-mbist,period_ns,8.695
+dpd-mbist,power_mw,59.1526
+dpd-mbist,setup_slack_ns,0.907523
+dpd-mbist,synth_cells,32140
+dpd-mbist,timed_endpoints,13866
+dpd-mbist,wire_length_um,1.74729e+06
 dpd125,bench_latency_cycles,10
 dpd125,bench_samples_per_cycle,2
 dpd125,cell_area_um2,446647
