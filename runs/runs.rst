@@ -39,6 +39,9 @@ S19  ``decap_1_4.rst``                 4      sign-off, PASS  +0.987  0      +0.
 S20  ``decap_1_4.rst``                 4      ``--release``   +0.987  0      +0.084  --        0    443,033
 S21  ``decap_1_4.rst``                 4      stopped         --      --     --      --        --   446,647
 S22  ``decap_1_4.rst``                 4      ``--release``   +0.821  0      +0.069  --        0    446,647
+S23  ``release_1_5.rst``               4      sign-off, part  +0.908  0      +0.102  --        0    461,200
+S25  ``release_1_5.rst``               4      sign-off, part  +0.908  0      +0.102  --        0    461,200
+S26  ``release_1_5.rst``               4      ``--release``   +0.908  0      +0.102  --        0    461,200
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -75,7 +78,8 @@ all five configurations from a fresh clone at the release 1.4 commit and signed 
 gives release 1.1 with decap; the grade with decap has J2's figures), and S20 ran the
 release bars on release 1.1 with decap; they are release 1.4. S21, the release bars on the grade
 with decap, was stopped before its end and has no result; S22 ran them again on the same build and
-passed.
+passed. S23 to S26 are release 1.5 on the development build: S23 the first whole sign-off, stopped
+before its faults, S25 the record, and S26 the release bars.
 
 Runs without a layout:
 
@@ -123,4 +127,8 @@ H2        ``decap_1_4.rst``                 the decap stage's probes and the bud
                                             inputs: a query without the signal vias, a narrow spacing
                                             of 0.10 um, a DEF without decap and a decap figure 100
                                             times too low all fail
+T1        ``sram_bitmap_T1.rst``            the history SRAM's bit map from the kit's netlist and
+                                            layout: column mux 4, checkerboard ``a[0] XOR a[2]``
+S24       ``release_1_5.rst``               release 1.5's function checks and 34 faults on the final
+                                            patch, all passed
 ========  ================================  ==========================================================

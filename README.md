@@ -257,6 +257,104 @@ logic in the middle has little room for it. The grade's map is
 | views against sign-off | within the view check's tolerance | fast `in_data` hold 0.041 of 0.097 ns | fast `in_data` hold 0.040 of 0.102 ns | met |
 | power (workload, typical) | reported | 58.35 mW (decap leakage 0.048 mW) | 62.90 mW | -- |
 
+## Release 1.5: memory self-test
+
+Release 1.5 lets the chip test the four history SRAMs through APB alone. A
+write to `MBIST_CTRL` (0x010) starts March C- with a solid and a checkerboard
+background on all four SRAMs at once, through the macros' own BIST inputs at
+the functional clock, and `MBIST_STATUS` (0x014) reports done, a fail bit per
+SRAM and the place of the first miscompare after 10,245 clocks; `ID` reads
+0x44504403. The filter runs on, with its reflection taps zero during the test
+and restarting after it. The block is laid out anew at 115 MHz in release
+1.1's slot (same outline, pins, pin order, straps and feed), with decap cells
+spread among the logic. The change is `eco/mbist.patch`, applied after the
+clamp status patch (`make mbist-source`); `rtl/` stays equal to the locked
+copy. The configuration is `signoff/dpd_mbist.toml` (`dpd-mbist`), with a
+frozen table on release 1.1's routed layout that keeps its ports, pins, pin
+order and outline. *Goldeneye-DPD integration notes*, section *Memory
+self-test*, tells the chip how to run the test and which views supersede
+which.
+
+- The SRAM's bit map was read from the kit's netlist and layout (run T1): its
+  column mux is 4, not 2, so the physical checkerboard is `a[0] XOR a[2]`,
+  not the plan's `a[0] XOR a[1]` (`scripts/checkerboard_map.py`).
+- Testbench (written from the specification by an engineer who did not write
+  the RTL): runs `mbist`, `mbist_stream` (bit-exact against the model through
+  the window and the refill at three coefficient sets, delays 8 to 1,000,
+  odd ones included) and `mbist_resets`, `FIGURE mbist_cycles 10245`, at
+  every supported `clk` period; a memory checker (`make mbist-memory-check`)
+  plants 51 faults in the SRAM models and checks every status field, the
+  March order, the written pattern, the one-word-per-edge rule and the
+  `*_BIST_EN` switching rule. Nine faults planted in the patched RTL, each
+  with the run or checker command that catches it.
+- A review found five faults (R38 to R42 of *Goldeneye-DPD design review*,
+  beside M1 to M6 of the plan's review), all fixed.
+- Sign-off found a latent fault of the scan stitch, whose pattern for
+  flip-flops that may not end a chain matched nothing; it ended a chain of
+  the new layout in a synchroniser's first stage (run S23). Fixed; no chain
+  of releases 1.0 to 1.4 ends in such a flip-flop.
+
+On the development build (layout `ac5f933f2aeb`, commit ca38065),
+`signoff run signoff/dpd_mbist.toml --release` (run S26, 64 minutes) gave
+`SIGNOFF PASS dpd-mbist: 32 passed` with nothing open, and
+`make own-checks-mbist` passed (memory checker, floorplan and scan targets,
+feed trial, same slot, BIST report, scan shift and its fault, four-state
+reset, crossing, netlist latency, the proof of the final netlist with a
+changed gate failing it, the decap budget and the view check). The function
+checks and all 34 faults passed in S24, the record was renewed in S25, and
+S23, the first whole run, passed DRC with the kit's extra rules, LVS, the
+drop and routing checks. Release 1.0's, release 1.1's, the grade's and both
+decap layouts' final DEFs, rebuilt after the scan-stitch fix, equal S19's.
+`runs/release_1_5.rst` holds the record, `runs/timing_S26_mbist.rst` the
+worst paths and port margins, and `runs/manifest_S26_mbist.rst` the views.
+CI with release 1.5 passed from a clean clone in 18.3 minutes.
+
+![Release 1.5 with decap](doc/dpd_mbist_decap_map.png)
+
+*Release 1.5 (`make mbist-decap-map` on layout `ac5f933f2aeb`, commit
+8a2c87e): logic grey, decap cells green, fillers white, SRAMs blue. The logic
+is spread over every row and the decap lies among it. The routed block is
+`doc/dpd_mbist_routed.png`.*
+
+| target | required | release 1.1 (S19) | release 1.5 | run | status |
+|---|---|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | pass, 32 checks (`dpd-eco`) | `--release` passed, 32 checks, nothing open (development build) | S23 to S26 | met on the development build; the fresh-clone run is open |
+| frozen start | ports, pins, pin order and outline of release 1.1 | -- | kept (frozen check, 4 of 4) | S26 | met |
+| setup, slow / hold, fast | >= 0 | +0.987 / +0.084 ns | +0.908 / +0.102 ns | S25, S26 | met |
+| `iir_loop`, slow | >= 0 | +1.230 ns | +1.099 ns | S26 | met |
+| hold at the BIST inputs, `func` and `shift`, slow and fast | >= 0 | -- (tied off) | 216 pins, worst +0.125 ns in the flow's report; met in sign-off | flow, S26 | met |
+| port margins | >= 0 | `in_data` hold +0.119 ns, `dac_sync` setup +1.584 ns, `dac_data` setup +1.636 ns | `in_data` hold +0.119 ns, `dac_sync` setup +1.895 ns, `dac_data` setup +2.060 ns | S26 | met |
+| self-test length | as specified | -- | 10,245 clocks (`FIGURE mbist_cycles`) | S24, S25 | met |
+| cells | about 34,000; self-test about 1,200 (plan) | 31,563 synthesized | 32,144 synthesized (+581, 126 registers) | synthesis | met |
+| utilisation at the floorplan | 52 +- 1% | 52.01% | 52.09% | floorplan check | met |
+| static drop | <= 3% per rail | `VDD` 0.58 mV, `VSS` 0.45 mV | `VDD` 0.90 mV (0.08%), `VSS` 0.53 mV (0.04%) | S26 | met |
+| workload power | reported | 58.30 mW (58.35 mW with decap, release 1.4) | 59.15 mW (SRAMs 35.35 mW) | S25 | -- |
+| decap per rail | 4,557 pF (*Power integrity*) | 0 (2,057.9 pF with decap, 1,011 pF beside its logic) | 1,968.9 pF, 1,904 pF beside its logic | budget check | open, listed |
+| DRC, LVS | no marker | none | none (DRC with the kit's extra rules in S23, without in S26; LVS with the SRAMs as black boxes) | S23, S26 | met |
+| faults | each caught | 25 | 34 (25 + 9 of the self-test) | S24, S26 | met |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5%, 99.4%; 29 of 30, 15 of 20 | 99.65%, 99.52%; 28 of 30, 18 of 20 | S24 | met |
+
+Release 1.5 leaves these open:
+
+- One fresh-clone `make signoff` of all six configurations, with the final
+  DEFs of the five earlier configurations compared with S19's, has not been
+  run; the figures above come from the development build.
+- The decap that fits is 1,969 of the 4,557 pF that *Power integrity*
+  estimates (57% short, listed in `signoff/pending`), although 1,904 pF of it
+  now lies beside the logic it serves (1,011 pF in release 1.4). The free
+  rows do not hold more in this outline.
+- The self-test does not reach the SRAMs' functional inputs or their hold
+  delay cells; the integration notes give the chip a stream check for them.
+- The memory checker and the faults that only it catches run in the own
+  checks and in sign-off's faults check, not in CI (a Verilator build and
+  about 7 minutes).
+- Mutant 9 (the hold gate on the functional read enable) survives; it is
+  argued equivalent in *Goldeneye-DPD testbench* of the patched copy, not
+  proved.
+- The self-test's logic sits beside its SRAMs by fixed places for its bank
+  and fail registers; the controller stays where placement puts it.
+- Everything open from releases 1.0 to 1.4 stays open.
+
 ## Targets and results
 
 Figures come from run S8 (`make signoff` at commit af42ac9) and the
@@ -390,7 +488,7 @@ Not checked by any run:
 | [Goldeneye-DPD specification](doc/plan.rst) | function, formats, pipeline, floorplan, clocks, RTL freeze |
 | [Goldeneye-DPD interface](doc/interface.rst) | ports, register map, colliding requests, resets |
 | [Goldeneye-DPD integration notes](doc/integration.rst) | what the chip needs: views, supply feed, clocks, port budgets |
-| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R37 and the tests that cover them |
+| [Goldeneye-DPD design review](doc/design_review.rst) | review findings R1 to R42 and M1 to M6, and the tests that cover them |
 | [Goldeneye-DPD testbench](tb/README.rst) | the testbench's runs, its deliberate faults and surviving mutants |
 | [Runs](runs/runs.rst) | table of runs, with a record of each |
 | [Tools](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and steps |
@@ -404,15 +502,16 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release; for release 1.4's two configurations their lock and design checks |
+| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release; for release 1.4's two configurations their lock and design checks; for release 1.5 (`dpd-mbist`) its lock, design, bench, coverage and mutant checks (started in the background at the beginning), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off. The memory checker (`make mbist-memory-check`, a Verilator build and about 7 minutes) is left out of CI for time; it runs in `own-checks-mbist` and in sign-off's faults check |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow (maximum RC) and fast (minimum RC), netlist, SPEF at maximum and minimum RC, SDC; checks the abstract against the layout |
 | `make eco` | release 1.1: the patched copy, its synthesis (the reference netlist), the ECO stage on release 1.0's routed database, final files, GDS and views in `build/eco/flow` |
 | `make grade` | release 1.2, the 125 MHz grade: the patched copy synthesized for 8.0 ns and laid out in `build/g125/flow` with release 1.1's pins, then final files, GDS, views and the check that its feed points are release 1.1's; add `FLOW_VARIANT=g125` to any layout target to run it on the grade |
-| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO, the 125 MHz grade and both decap layouts of release 1.4, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists (release 1.1's in one job against the patched RTL, started in the background before the first sign-off run) and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO, the 125 MHz grade, both decap layouts of release 1.4 and release 1.5, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists (release 1.1's in one job against the patched RTL, started in the background before the first sign-off run) and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
 | `make decap`, `make decap125` | release 1.4: the decap stage on release 1.1's or the grade's routed database, then final files, GDS and views in `build/decap/flow` or `build/decap125/flow`; `make decap-budget` and `decap125-budget` hold the decap to *Power integrity*'s estimate, `make decap-maps` draws where it lies |
+| `make mbist` | release 1.5: the copy with both patches (`make mbist-source`), synthesized at 8.695 ns and laid out in `build/mbist/flow` with release 1.1's pins, the BIST banks beside their SRAMs and decap in the rows, then final files, GDS, views and the BIST report; `make own-checks-mbist` runs its own checks, `make mbist-memory-check` the memory checker, `make mbist-decap-budget` and `mbist-decap-map` the decap budget and map; add `FLOW_VARIANT=mbist` to any layout target |
 | `make bench-periods` | every bench run on the RTL at each `clk` period of `BENCH_PERIODS` (7.5, 8.0, 8.695 and 10 ns); `DESIGN_JSON=build/eco/design.json` runs the patched testbench |
 | `make feed-trial` | places a copy from the abstract in each allowed orientation and checks that a chip-level TopMetal2 grid joins it at the signed-off feed rows |
 | `make density-report` | the kit's density deck on the GDS, for the chip's fill step (the block carries no fill, so the deck's violations are expected) |
