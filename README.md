@@ -338,7 +338,9 @@ Release 1.5 leaves these open:
 
 - One fresh-clone `make signoff` of all six configurations, with the final
   DEFs of the five earlier configurations compared with S19's, has not been
-  run; the figures above come from the development build.
+  run; the figures above come from the development build. In sequence it
+  would take about five hours (S19's 225 minutes and S26's 64), and
+  `make signoff` does not yet run independent configurations side by side.
 - The decap that fits is 1,969 of the 4,557 pF that *Power integrity*
   estimates (57% short, listed in `signoff/pending`), although 1,904 pF of it
   now lies beside the logic it serves (1,011 pF in release 1.4). The free
