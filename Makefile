@@ -326,42 +326,37 @@ picture-routed: $(FLOW_DIR)/final.odb
 	@ls -l $(ROUTED_PICTURE)
 
 # Rebuild from synthesis to GDS and sign off, then run the project's own checks
-# The own checks run whatever the verdict, and make fails if either failed.
+# The six configurations are independent, so their sign-off runs go side by
+# side, SIGNOFF_LANES at a time with -j SIGNOFF_JOBS each, longest first; in
+# sequence they would take over five hours. Each configuration's own checks
+# run after its sign-off, one configuration at a time, whatever the verdict,
+# and make fails if any run or check failed or a sign-off was not a PASS.
+# build/signoff_lanes.rst lists every run's start, end and verdict.
 # After a change that moves the main figures, SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv from the run.
-SIGNOFF_JOBS ?= 12
+SIGNOFF_LANES ?= 3
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_TIMES ?= build/signoff_lanes.rst
 
-.PHONY: signoff power-sources grade-power-sources own-checks views-check
+# name=configuration,folder of its logs,target of its own checks
+SIGNOFF_CONFIGS = \
+    dpd-mbist=signoff/dpd_mbist.toml,$(MBIST_FLOW)/logs,own-checks-mbist \
+    dpd125-decap=signoff/dpd125_decap.toml,$(DECAP125_FLOW)/logs,own-checks-decap125 \
+    dpd-decap=signoff/dpd_decap.toml,$(DECAP_FLOW)/logs,own-checks-decap \
+    dpd=signoff/dpd.toml,$(FLOW_DIR)/logs,own-checks \
+    dpd-eco=signoff/dpd_eco.toml,$(ECO_FLOW)/logs,own-checks-eco \
+    dpd125=signoff/dpd125.toml,$(GRADE_FLOW)/logs,own-checks-g125
+
+.PHONY: signoff power-sources grade-power-sources own-checks views-check signoff-lanes-self-test
 
 signoff: synth views final clock-reports routed-clock-reports power-sources eco grade decap decap125 mbist
-	@mkdir -p $(FLOW_DIR)/logs $(ECO_FLOW)/logs $(GRADE_FLOW)/logs $(DECAP_FLOW)/logs $(DECAP125_FLOW)/logs $(MBIST_FLOW)/logs
+	python3 scripts/signoff_lanes.py --self-test
 	$(MAKE) --no-print-directory eco-equivalence-start
-	$(SIGNOFF) run signoff/dpd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(FLOW_DIR)/logs/signoff.status
-	$(MAKE) --no-print-directory own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
-	$(SIGNOFF) run signoff/dpd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_FLOW)/logs/signoff.status
-	$(MAKE) --no-print-directory own-checks-eco; echo $$? > $(ECO_FLOW)/logs/own_checks.status
-	$(SIGNOFF) run signoff/dpd125.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(GRADE_FLOW)/logs/signoff.status
-	$(MAKE) --no-print-directory own-checks-g125; echo $$? > $(GRADE_FLOW)/logs/own_checks.status
-	$(SIGNOFF) run signoff/dpd_decap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(DECAP_FLOW)/logs/signoff.status
-	$(MAKE) --no-print-directory own-checks-decap; echo $$? > $(DECAP_FLOW)/logs/own_checks.status
-	$(SIGNOFF) run signoff/dpd125_decap.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(DECAP125_FLOW)/logs/signoff.status
-	$(MAKE) --no-print-directory own-checks-decap125; echo $$? > $(DECAP125_FLOW)/logs/own_checks.status
-	$(SIGNOFF) run signoff/dpd_mbist.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(MBIST_FLOW)/logs/signoff.status
-	$(MAKE) --no-print-directory own-checks-mbist; echo $$? > $(MBIST_FLOW)/logs/own_checks.status
-	@echo "signoff: release 1.0 (dpd) sign-off exit $$(cat $(FLOW_DIR)/logs/signoff.status), own checks exit $$(cat $(FLOW_DIR)/logs/own_checks.status)"
-	@echo "signoff: release 1.1 (dpd-eco) sign-off exit $$(cat $(ECO_FLOW)/logs/signoff.status), own checks exit $$(cat $(ECO_FLOW)/logs/own_checks.status)"
-	@echo "signoff: 125 MHz grade (dpd125) sign-off exit $$(cat $(GRADE_FLOW)/logs/signoff.status), own checks exit $$(cat $(GRADE_FLOW)/logs/own_checks.status)"
-	@echo "signoff: release 1.4 (dpd-decap) sign-off exit $$(cat $(DECAP_FLOW)/logs/signoff.status), own checks exit $$(cat $(DECAP_FLOW)/logs/own_checks.status)"
-	@echo "signoff: release 1.4 (dpd125-decap) sign-off exit $$(cat $(DECAP125_FLOW)/logs/signoff.status), own checks exit $$(cat $(DECAP125_FLOW)/logs/own_checks.status)"
-	@echo "signoff: release 1.5 (dpd-mbist) sign-off exit $$(cat $(MBIST_FLOW)/logs/signoff.status), own checks exit $$(cat $(MBIST_FLOW)/logs/own_checks.status)"
-	@for status in $(FLOW_DIR)/logs/signoff.status $(FLOW_DIR)/logs/own_checks.status $(ECO_FLOW)/logs/signoff.status \
-	    $(ECO_FLOW)/logs/own_checks.status $(GRADE_FLOW)/logs/signoff.status $(GRADE_FLOW)/logs/own_checks.status \
-	    $(DECAP_FLOW)/logs/signoff.status $(DECAP_FLOW)/logs/own_checks.status \
-	    $(DECAP125_FLOW)/logs/signoff.status $(DECAP125_FLOW)/logs/own_checks.status \
-	    $(MBIST_FLOW)/logs/signoff.status $(MBIST_FLOW)/logs/own_checks.status; do \
-	    test $$(cat $$status) -eq 0 || exit 1; \
-	done
+	python3 scripts/signoff_lanes.py --lanes $(SIGNOFF_LANES) --jobs $(SIGNOFF_JOBS) --signoff "$(SIGNOFF)" \
+	    --make "$(MAKE)" --flags "$(SIGNOFF_FLAGS)" --times $(SIGNOFF_TIMES) \
+	    --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')" \
+	    $(addprefix --config ,$(SIGNOFF_CONFIGS))
 
 # Feed points at the chip's TopMetal2 crossings, for the drop analysis
 power-sources: $(FLOW_DIR)/final.odb
