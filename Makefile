@@ -630,10 +630,22 @@ mbist-memory-check: mbist-source
 	DESIGN_JSON=$(MBIST_DIR)/design.json MBIST_CHECK_DIR=$(MBIST_DIR)/memory_check \
 	    bash $(MBIST_SRC)/tests/mbist/check_memories.sh
 
+# Proof that mutant 9 of the mutant run is equivalent from reset, and its
+# failure on a copy with the delay clamp lowered to 1; it reads the patched
+# copy as it stands, so that CI can run it beside a sign-off run that reads it
+MUTANT9_PROOF = MUTANT9_SOURCE=$(MBIST_SRC) MUTANT9_DIR=$(MBIST_DIR)/mutant9 MUTANT9_JOBS=2 \
+    bash tests/proofs/mutant9/run_proof.sh
+
+.PHONY: mbist-mutant9-proof
+
+mbist-mutant9-proof: mbist-source
+	$(MUTANT9_PROOF)
+
 MBIST_SIGNOFF_OUT ?= build/signoff/dpd-mbist
 
 own-checks-mbist:
 	$(MAKE) --no-print-directory mbist-memory-check
+	$(MUTANT9_PROOF)
 	$(MBIST_MAKE) check-floorplan
 	$(MBIST_MAKE) feed-trial
 	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(MBIST_FLOW)/views/dpd.lef
@@ -786,6 +798,7 @@ ci-mbist: mbist-source build/flow/1_floorplan.odb
 	    $(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_MBIST) \
 	        > $(CI_MBIST).log 2>&1; echo $$? > $(CI_MBIST).status; \
 	fi
+	$(MUTANT9_PROOF)
 	$(MBIST_MAKE) ci-flow
 	$(MBIST_MAKE) equivalence NETLIST=$(MBIST_FLOW)/6_detail_place.v EQ_DIR=$(CI_DIR)/mbist_eq
 	$(SIGNOFF) run signoff/dpd_mbist.toml -j $(THREADS) --early $(MBIST_FLOW)/6_detail_place.def --out $(CI_DIR)/mbist_early
