@@ -1,5 +1,5 @@
-Runs T1 and S23 to S26: release 1.5, memory self-test
-======================================================
+Runs T1, S23 to S28 and A1: release 1.5, memory self-test
+==========================================================
 
 Release 1.5 adds the memory self-test of *Goldeneye-DPD specification*,
 section *Release 1.5: memory self-test*, as ``eco/mbist.patch`` after the
@@ -156,11 +156,117 @@ decap per rail                          0 (2,057.9 pF in release 1.4,     1,968.
 DRC, LVS                                clean                             clean (S23, S26)
 ======================================  ================================  ================================
 
+Run S27: release 1.5 from a fresh clone
+---------------------------------------
+
+One ``make signoff`` in a fresh clone at commit 96985f0, with an empty
+``build/`` and ``HOME``, on 15 cores and 47 GB. It rebuilt all six layouts
+in 13 minutes (12:30 to 12:43 UTC), then ran the six whole sign-offs side by
+side, three at a time with ``-j 4`` each, longest first, and each
+configuration's own checks after its run (``build/signoff_lanes.rst``):
+
+::
+
+   Sign-off runs side by side (3 at a time, -j 4 each), written by scripts/signoff_lanes.py at 96985f0
+
+   =====================  ==========  ========  ========  =======  ====  ========================
+   configuration          run         start     end       minutes  exit  verdict
+   =====================  ==========  ========  ========  =======  ====  ========================
+   dpd-mbist              signoff     12:43:01  15:12:26    149.4     0  SIGNOFF PASS dpd-mbist: 32 passed; not applicable: rebuilt, levels
+   dpd125-decap           signoff     12:43:01  14:32:26    109.4     0  SIGNOFF PASS dpd125-decap: 32 passed; not applicable: rebuilt, levels
+   dpd-decap              signoff     12:43:01  14:30:56    107.9     0  SIGNOFF PASS dpd-decap: 32 passed; not applicable: rebuilt, levels
+   dpd-decap              own_checks  14:30:56  14:32:06      1.2     0  make own-checks-decap exit 0
+   dpd                    signoff     14:31:06  15:28:26     57.3     0  SIGNOFF PASS dpd: 31 passed; not applicable: frozen, rebuilt, levels
+   dpd125-decap           own_checks  14:32:26  14:36:26      4.0     0  make own-checks-decap125 exit 0
+   dpd-eco                signoff     14:32:36  15:43:06     70.5     0  SIGNOFF PASS dpd-eco: 32 passed; not applicable: rebuilt, levels
+   dpd-mbist              own_checks  15:12:26  15:26:26     14.0     0  make own-checks-mbist exit 0
+   dpd125                 signoff     15:12:36  16:19:36     67.0     0  SIGNOFF PASS dpd125: 32 passed; not applicable: rebuilt, levels
+   dpd                    own_checks  15:28:26  15:30:26      2.0     0  make own-checks exit 0
+   dpd-eco                own_checks  15:43:06  15:47:26      4.3     0  make own-checks-eco exit 0
+   dpd125                 own_checks  16:19:36  16:21:06      1.5     0  make own-checks-g125 exit 0
+   =====================  ==========  ========  ========  =======  ====  ========================
+
+   Wall time from the first sign-off run's start to the last check's end: 218.3 minutes.
+
+``make signoff`` exited 0 after 230.6 minutes (12:30:39 to 16:21:16 UTC):
+13 minutes of layout, then 218.3 minutes of sign-off and own checks. In
+sequence the six sign-offs would have taken their summed 561.5 minutes, since
+each ran with four threads; S19's five took 225 minutes with twelve. The
+three lanes left cores idle while a lane's check ran on one thread (the load
+stayed between 8 and 13 of 15).
+
+Final DEFs (SHA-256, first 12 digits): release 1.0 613faf428de0, release 1.1
+f58223c1a1f3, the grade 745ce37c27aa, release 1.1 with decap d050a453663e and
+the grade with decap 6bb870810817, each byte-identical to S19's; release 1.5
+ac5f933f2aeb, equal to the development build's, and every view of it
+byte-equal to S26's (``manifest_S27_mbist.rst``). The sign-off figures of
+``dpd-mbist`` equal S25's and S26's (setup +0.908 ns at slow, hold +0.102 ns
+at fast, 59.15 mW, ``VDD`` drop 0.90 mV, 0 DRC markers).
+
+``own-checks-mbist`` ran the memory checker (13 of 13 runs), the proof that
+mutant 9 is equivalent from reset (k-induction 8 s, property-directed
+reachability 10 s, both covers reached, the copy with the clamp lowered to 1
+failing in 43 s), and every check listed under *Own checks* above; the
+swapped-chain copy failed scan shift as it must.
+
+An earlier attempt at the same run, in a session before this one, was cut
+off when its machine was shut down; two configurations had passed
+(``dpd125-decap``, ``dpd-decap``) and it left no other result.
+
+Run S28: release bars of release 1.5
+------------------------------------
+
+``signoff run signoff/dpd_mbist.toml --release --out
+build/signoff_release_S28 -j 3`` on S27's build (layout ``ac5f933f2aeb...``,
+commit 96985f0), 125 minutes (15:16:00 to 17:20:55 UTC). It was started as
+soon as S27's sign-off of ``dpd-mbist`` had passed, beside S27's last three
+sign-off runs (15 threads on 15 cores in all), and not after the whole of
+S27, so that the release could be recorded within the working session; its
+inputs are files that S27's later runs and checks only read.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2515 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          10 of 10 items passed, 942 s
+   PASS  routing      6 of 6 items passed, 3484 s
+   PASS  faults       34 of 34 items passed, 3250 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... synth_cells=32140 ... power_mw=59.153 period_ns=8.695
+   ... setup_slack_ns=0.90752 hold_slack_ns=0.10204 timed_endpoints=13866 exceptions=20 excepted_endpoints=5740
+   SIGNOFF PASS dpd-mbist: 32 passed; not applicable: rebuilt, levels
+
+Its report has ``release`` true and nothing left out or open, and its
+figures equal S25's record. S27's own run of ``dpd-mbist`` ran DRC with the
+kit's extra rules and passed. Mutant survivors are those of S24 (28 of 30,
+18 of 20).
+
+Run A1: mutant 9
+----------------
+
+The mutant run's equivalence proof starts from all-zero registers, and
+mutant 9, the hold gate on ``u_sram3``'s functional read enable, survives
+it. ``make mbist-mutant9-proof`` (``tests/proofs/mutant9``) proves it
+equivalent from reset on the whole patched design with free inputs after
+one reset step, the delay bounds 8 to 1,000 as proved helper invariants:
+k-induction and property-directed reachability both pass in about a minute,
+the covers reach a hold and a tap-3 read, and a copy with the delay clamp
+lowered to 1 fails, as it must. It is part of CI and of
+``own-checks-mbist`` from commit 96985f0.
+
+CI
+--
+
+Run B6 tried the memory checker in CI, started in the background beside the
+other steps: on a clean clone, with three sign-off runs of S27 beside it,
+CI passed in 23.4 minutes, over the 20 allowed, and the change was not
+taken; the memory checker stays out of CI for time. Run B7, ``.ci/run`` on a clean clone
+at commit 498d833 (the content of 96985f0 for everything that CI reads) with
+an empty ``HOME``, passed in 17.2 minutes (1,032 s), with S27's last
+sign-off run and S28 beside it (seven threads); it includes the mutant 9
+proof.
+
 What was not run
 ----------------
 
-One fresh-clone ``make signoff`` of all six configurations has not been run
-for release 1.5, so the final DEFs of the five earlier configurations were
-not rebuilt from a fresh clone against S19's. The development build rebuilt
-release 1.0's stages after the scan-stitch change, and the flow's stages
-of every variant hash their inputs. No dynamic drop analysis was run.
+No dynamic drop analysis was run.

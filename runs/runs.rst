@@ -42,6 +42,8 @@ S22  ``decap_1_4.rst``                 4      ``--release``   +0.821  0      +0.
 S23  ``release_1_5.rst``               4      sign-off, part  +0.908  0      +0.102  --        0    461,200
 S25  ``release_1_5.rst``               4      sign-off, part  +0.908  0      +0.102  --        0    461,200
 S26  ``release_1_5.rst``               4      ``--release``   +0.908  0      +0.102  --        0    461,200
+S27  ``release_1_5.rst``               4      sign-off, PASS  +0.908  0      +0.102  --        0    461,200
+S28  ``release_1_5.rst``               4      ``--release``   +0.908  0      +0.102  --        0    461,200
 ===  ================================  =====  ==============  ======  =====  ======  ========  ===  =======
 
 P1 was timed with ideal clocks on placement estimates, and its area is that of the synthesized
@@ -79,7 +81,9 @@ gives release 1.1 with decap; the grade with decap has J2's figures), and S20 ra
 release bars on release 1.1 with decap; they are release 1.4. S21, the release bars on the grade
 with decap, was stopped before its end and has no result; S22 ran them again on the same build and
 passed. S23 to S26 are release 1.5 on the development build: S23 the first whole sign-off, stopped
-before its faults, S25 the record, and S26 the release bars.
+before its faults, S25 the record, and S26 the release bars. S27 rebuilt all six configurations from a fresh
+clone at commit 96985f0 and signed them off side by side (its row gives release 1.5; the other
+five layouts equal S19's), and S28 ran the release bars on release 1.5; they are release 1.5.
 
 Runs without a layout:
 
@@ -131,4 +135,10 @@ T1        ``sram_bitmap_T1.rst``            the history SRAM's bit map from the 
                                             layout: column mux 4, checkerboard ``a[0] XOR a[2]``
 S24       ``release_1_5.rst``               release 1.5's function checks and 34 faults on the final
                                             patch, all passed
+A1        ``release_1_5.rst``               mutant 9 proved equivalent from reset on the whole patched
+                                            design; a copy with the delay clamp lowered to 1 fails
+B6        ``release_1_5.rst``               CI with the memory checker in the background: passed in
+                                            23.4 minutes beside S27, over 20; not taken
+B7        ``release_1_5.rst``               CI from a clean clone at commit 498d833, with the mutant 9
+                                            proof: passed in 17.2 minutes
 ========  ================================  ==========================================================
