@@ -309,6 +309,20 @@ decap layouts' final DEFs, rebuilt after the scan-stitch fix, equal S19's.
 worst paths and port margins, and `runs/manifest_S26_mbist.rst` the views.
 CI with release 1.5 passed from a clean clone in 18.3 minutes.
 
+Release 1.5 is built from commit 96985f0. In a fresh clone at that commit,
+`make signoff` (run S27) rebuilt all six layouts and signed each off with
+`SIGNOFF PASS`, running the sign-offs side by side, three at a time, and
+every configuration's own checks passed; it took 230.6 minutes (3 hours 51
+minutes) on 15 cores.
+Release 1.0's, release 1.1's, the grade's and both decap layouts' final DEFs
+are byte-identical to S19's, and release 1.5's layout and every view equal
+the development build's (`runs/manifest_S27_mbist.rst`). On that build,
+`signoff run signoff/dpd_mbist.toml --release` (run S28) gave `SIGNOFF
+PASS dpd-mbist: 32 passed` with release true and nothing open, in 125
+minutes; it was started once S27's run of `dpd-mbist` had passed, beside
+S27's last three runs, not after the whole of S27. CI at the release commit
+passed from a clean clone in 17.2 minutes (run B7).
+
 ![Release 1.5 with decap](doc/dpd_mbist_decap_map.png)
 
 *Release 1.5 (`make mbist-decap-map` on layout `ac5f933f2aeb`, commit
@@ -318,7 +332,7 @@ is spread over every row and the decap lies among it. The routed block is
 
 | target | required | release 1.1 (S19) | release 1.5 | run | status |
 |---|---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 32 checks (`dpd-eco`) | `--release` passed, 32 checks, nothing open (development build) | S23 to S26 | met on the development build; the fresh-clone run is open |
+| sign-off | `SIGNOFF PASS` | pass, 32 checks (`dpd-eco`) | fresh clone: all six configurations pass; `--release` passed, 32 checks, nothing open | S27, S28 (S23 to S26 on the development build) | met |
 | frozen start | ports, pins, pin order and outline of release 1.1 | -- | kept (frozen check, 4 of 4) | S26 | met |
 | setup, slow / hold, fast | >= 0 | +0.987 / +0.084 ns | +0.908 / +0.102 ns | S25, S26 | met |
 | `iir_loop`, slow | >= 0 | +1.230 ns | +1.099 ns | S26 | met |
@@ -336,11 +350,6 @@ is spread over every row and the decap lies among it. The routed block is
 
 Release 1.5 leaves these open:
 
-- One fresh-clone `make signoff` of all six configurations, with the final
-  DEFs of the five earlier configurations compared with S19's, has not been
-  run; the figures above come from the development build. In sequence it
-  would take about five hours (S19's 225 minutes and S26's 64), and
-  `make signoff` does not yet run independent configurations side by side.
 - The decap that fits is 1,969 of the 4,557 pF that *Power integrity*
   estimates (57% short, listed in `signoff/pending`), although 1,904 pF of it
   now lies beside the logic it serves (1,011 pF in release 1.4). The free
@@ -349,10 +358,16 @@ Release 1.5 leaves these open:
   delay cells; the integration notes give the chip a stream check for them.
 - The memory checker and the faults that only it catches run in the own
   checks and in sign-off's faults check, not in CI (a Verilator build and
-  about 7 minutes).
-- Mutant 9 (the hold gate on the functional read enable) survives; it is
-  argued equivalent in *Goldeneye-DPD testbench* of the patched copy, not
-  proved.
+  about 7 minutes; with it started in the background, CI took 23.4 minutes
+  beside three sign-off runs, run B6).
+- Mutant 9 (the hold gate on the functional read enable) survives the mutant
+  run, whose equivalence proof starts from all-zero registers. It is proved
+  equivalent from reset on the whole patched design (`make
+  mbist-mutant9-proof`, `tests/proofs/mutant9`: k-induction and
+  property-directed reachability both pass in about a minute, and a copy with
+  the delay clamp lowered to 1 fails), in CI and in `own-checks-mbist`. The
+  testbench document inside `eco/mbist.patch` still calls it argued, not
+  proved, since the patch was not changed for a document.
 - The self-test's logic sits beside its SRAMs by fixed places for its bank
   and fail registers; the controller stays where placement puts it.
 - Everything open from releases 1.0 to 1.4 stays open.
@@ -504,14 +519,14 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release; for release 1.4's two configurations their lock and design checks; for release 1.5 (`dpd-mbist`) its lock, design, bench, coverage and mutant checks (started in the background at the beginning), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off. The memory checker (`make mbist-memory-check`, a Verilator build and about 7 minutes) is left out of CI for time; it runs in `own-checks-mbist` and in sign-off's faults check |
+| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release; for release 1.4's two configurations their lock and design checks; for release 1.5 (`dpd-mbist`) its lock, design, bench, coverage and mutant checks (started in the background at the beginning), the proof that mutant 9 is equivalent from reset, its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off. The memory checker (`make mbist-memory-check`, a Verilator build and about 7 minutes) is left out of CI for time; it runs in `own-checks-mbist` and in sign-off's faults check |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, Liberty at slow (maximum RC) and fast (minimum RC), netlist, SPEF at maximum and minimum RC, SDC; checks the abstract against the layout |
 | `make eco` | release 1.1: the patched copy, its synthesis (the reference netlist), the ECO stage on release 1.0's routed database, final files, GDS and views in `build/eco/flow` |
 | `make grade` | release 1.2, the 125 MHz grade: the patched copy synthesized for 8.0 ns and laid out in `build/g125/flow` with release 1.1's pins, then final files, GDS, views and the check that its feed points are release 1.1's; add `FLOW_VARIANT=g125` to any layout target to run it on the grade |
-| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO, the 125 MHz grade, both decap layouts of release 1.4 and release 1.5, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists (release 1.1's in one job against the patched RTL, started in the background before the first sign-off run) and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change) |
+| `make signoff` | everything from a clean checkout to GDS and the views, for release 1.0, the release 1.1 ECO, the 125 MHz grade, both decap layouts of release 1.4 and release 1.5, then the whole sign-off of each and the project's own checks, including the proofs of the final netlists (release 1.1's in one job against the patched RTL, started in the background before the first sign-off run) and the check of the views against sign-off (`SIGNOFF_FLAGS=--record` renews the recorded figures after a layout change). The six sign-off runs are independent and go side by side, `SIGNOFF_LANES` (3) at a time with `-j SIGNOFF_JOBS` (4) each, longest first; each configuration's own checks follow its run, one configuration at a time; `build/signoff_lanes.rst` lists each run's start, end and verdict, and make fails unless every run says `SIGNOFF PASS` and every own check passes |
 | `make decap`, `make decap125` | release 1.4: the decap stage on release 1.1's or the grade's routed database, then final files, GDS and views in `build/decap/flow` or `build/decap125/flow`; `make decap-budget` and `decap125-budget` hold the decap to *Power integrity*'s estimate, `make decap-maps` draws where it lies |
 | `make mbist` | release 1.5: the copy with both patches (`make mbist-source`), synthesized at 8.695 ns and laid out in `build/mbist/flow` with release 1.1's pins, the BIST banks beside their SRAMs and decap in the rows, then final files, GDS, views and the BIST report; `make own-checks-mbist` runs its own checks, `make mbist-memory-check` the memory checker, `make mbist-decap-budget` and `mbist-decap-map` the decap budget and map; add `FLOW_VARIANT=mbist` to any layout target |
 | `make bench-periods` | every bench run on the RTL at each `clk` period of `BENCH_PERIODS` (7.5, 8.0, 8.695 and 10 ns); `DESIGN_JSON=build/eco/design.json` runs the patched testbench |
