@@ -264,7 +264,11 @@ taken; the memory checker stays out of CI for time. Run B7, ``.ci/run`` on a cle
 at commit 498d833 (the content of 96985f0 for everything that CI reads) with
 an empty ``HOME``, passed in 17.2 minutes (1,032 s), with S27's last
 sign-off run and S28 beside it (seven threads); it includes the mutant 9
-proof.
+proof. Run B8, the same at commit f9f0a71 (records and README added) on an
+otherwise idle machine, passed in 19.1 minutes (1,146 s), within the 20
+allowed but with less than a minute to spare; the two runs' difference is
+not explained; the commits between them changed only records and the
+README.
 
 What was not run
 ----------------

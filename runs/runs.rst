@@ -141,4 +141,6 @@ B6        ``release_1_5.rst``               CI with the memory checker in the ba
                                             23.4 minutes beside S27, over 20; not taken
 B7        ``release_1_5.rst``               CI from a clean clone at commit 498d833, with the mutant 9
                                             proof: passed in 17.2 minutes
+B8        ``release_1_5.rst``               CI from a clean clone at commit f9f0a71 on an idle machine:
+                                            passed in 19.1 minutes
 ========  ================================  ==========================================================

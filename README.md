@@ -321,7 +321,8 @@ the development build's (`runs/manifest_S27_mbist.rst`). On that build,
 PASS dpd-mbist: 32 passed` with release true and nothing open, in 125
 minutes; it was started once S27's run of `dpd-mbist` had passed, beside
 S27's last three runs, not after the whole of S27. CI at the release commit
-passed from a clean clone in 17.2 minutes (run B7).
+passed from a clean clone in 17.2 minutes (run B7), and at the commit
+that records it in 19.1 minutes (run B8), under 20 but with little to spare.
 
 ![Release 1.5 with decap](doc/dpd_mbist_decap_map.png)
 
