@@ -248,7 +248,10 @@ Clocks and resets
 port         what the chip must provide
 ===========  =================================================================
 ``clk``      115 MHz (125 MHz for the 125 MHz grade), divided from the DAC
-             clock; the block's data ports are timed against it
+             clock; the block's data ports are timed against it. ``clk``
+             must run while APB is in use: a transfer waits with ``pready``
+             low while ``clk`` is stopped, and one that reaches a core still
+             held in reset ends with ``pslverr`` once ``clk`` runs.
 ``pclk``     50 MHz APB clock, asynchronous to ``clk``
 ``rst_n``    asynchronous, active low; released through a synchroniser inside
 ``presetn``  asynchronous, active low; released through a synchroniser inside

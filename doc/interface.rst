@@ -137,7 +137,8 @@ to cross to ``clk`` and the acknowledge to cross back: 4 to 6 ``pclk`` cycles
 for an ordinary access. A commit waits for its coefficient set to load
 (see *Goldeneye-DPD specification*, section *Coefficients and commit*), a few
 cycles more. After a transfer ends, the slave raises no new request until the
-acknowledge has fallen, so a back-to-back transfer waits about two cycles more.
+acknowledge has fallen, so a back-to-back transfer can wait up to two cycles
+more.
 A transfer that is in its setup phase or access phase while the slave itself is
 held in reset waits with ``pready`` low and is served once the slave leaves
 reset.

@@ -107,8 +107,9 @@ to 4095) and the gain ``A``:
 
 With this recipe ``w0 + w1 = 4096 - d2``, so the state's DC gain is exactly one
 and a settled step of height ``X`` gives a settled output of ``(1 + A) X``.
-The floors of the loop and input products can leave a positive step up to
-``3B + 0.5`` LSB low, with ``B`` as in *Floor residue*; at ``d`` = 4061
+The floors of the loop and input products can leave the settled output of a
+positive step up to ``3B + 0.5`` LSB from ``(1 + A) X``, below it for a positive
+``A`` and above it for a negative one, with ``B`` as in *Floor residue*; at ``d`` = 4061
 (about 0.5 us) and full gain that is about 1 LSB. The recipe cannot express ``d = 0``
 (which needs ``w0 = 4096``); a stage is switched off by ``A = 0``. The time
 constant is ``-T/ln(d/4096)`` with ``T`` = 4.348 ns, one sample at 230 MS/s;
@@ -307,8 +308,12 @@ APB and the clock-domain crossing
 The APB slave runs on ``pclk`` and holds one transfer at a time. In the first
 cycle of the access phase it captures address, write data, direction and a
 one-bit transfer tag into a hold register, raises a request and keeps
-``pready`` low. The tag toggles with every request. The request crosses into
-``clk`` through a two-flop synchroniser (a four-phase level handshake). The core
+``pready`` low. The slave raises the request on the ``pclk`` edge that samples
+the first cycle of the access phase. The core performs the access on the third
+``clk`` edge after that one, and a commit tags the word sampled on the ``clk``
+edge after the one that performs it. The tag toggles with every request. The
+request crosses into ``clk`` through a two-flop synchroniser (a four-phase level
+handshake). The core
 performs the access into its shadow or control registers, puts the read data,
 the error flag and the tag it took into a held response register, and raises an
 acknowledge that crosses back the same way. The hold and response registers are
