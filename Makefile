@@ -83,7 +83,7 @@ PNR_RUN = env FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_INPUT) FLOW_SDC=$(FLOW_
 PLACED_DEF = $(FLOW_DIR)/6_detail_place.def
 PICTURE ?= doc/dpd_placed.png
 
-.PHONY: floorplan place timing check-floorplan picture ci-flow FORCE
+.PHONY: floorplan place timing check-floorplan check-floorplan-fault picture ci-flow FORCE
 .PHONY: cts route gds views final picture-routed signoff clock-reports routed-clock-reports
 
 # Run a stage only when the content of its inputs has changed
@@ -138,6 +138,29 @@ check-floorplan: $(FLOW_DIR)/6_detail_place.odb
 	@CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+
+# Run the floorplan and scan check on a copy of the placed layout whose chain
+# ends on the first stage of the clk reset synchroniser; it must fail on that
+# rule alone
+CHAIN_END_FAULT_FLOP = u_rst_clk.stage[0]$$_DFF_PN0_
+CHAIN_END_FAULT_DEF = $(FLOW_DIR)/bad/chain_end_on_stage.def
+
+check-floorplan-fault: $(FLOW_DIR)/6_detail_place.odb
+	@mkdir -p $(FLOW_DIR)/bad $(FLOW_DIR)/logs
+	@BAD_INPUT_DEF=$(PLACED_DEF) BAD_OUTPUT_DEF=$(CHAIN_END_FAULT_DEF) BAD_LAST_FLOP='$(CHAIN_END_FAULT_FLOP)' \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit tests/scan/end_chain_on_stage.tcl \
+	    > $(FLOW_DIR)/logs/chain_end_fault.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/chain_end_fault.log; echo "check-floorplan-fault: FAIL, no bad layout"; exit 1; }
+	@grep '^end_chain_on_stage' $(FLOW_DIR)/logs/chain_end_fault.log
+	@CHECK_DEF=$(CHAIN_END_FAULT_DEF) $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_floorplan_fault.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan_fault.log; \
+	if [ $$status -eq 0 ]; then echo 'check-floorplan-fault: FAIL, the check passed a chain that ends on $(CHAIN_END_FAULT_FLOP)'; exit 1; fi; \
+	grep -qF 'ends on the synchroniser stage $(CHAIN_END_FAULT_FLOP)' $(FLOW_DIR)/logs/check_floorplan_fault.log \
+	    || { echo "check-floorplan-fault: FAIL, the check failed without naming the end of the chain"; exit 1; }; \
+	grep -qx 'check_floorplan: 1 violations' $(FLOW_DIR)/logs/check_floorplan_fault.log \
+	    || { echo "check-floorplan-fault: FAIL, the bad layout broke more than the chain's end"; exit 1; }; \
+	echo 'check-floorplan-fault: the check failed the chain that ends on $(CHAIN_END_FAULT_FLOP), as it must'
 
 # Draw the placed layout, reduced to a small palette
 picture: $(FLOW_DIR)/6_detail_place.odb
@@ -374,6 +397,7 @@ grade-power-sources: $(FLOW_DIR)/final.odb
 
 own-checks: $(FLOW_DIR)/final.odb $(FINAL_REPORTS)
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory xprop NETLIST=$(FLOW_DIR)/final.v
@@ -494,6 +518,7 @@ grade: grade-source build/flow/1_floorplan.odb
 
 own-checks-g125:
 	$(GRADE_MAKE) check-floorplan
+	$(GRADE_MAKE) check-floorplan-fault
 	$(GRADE_MAKE) feed-trial
 	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(GRADE_FLOW)/views/dpd.lef
 	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(GRADE_FLOW)/views/dpd.lef --self-test
@@ -647,6 +672,7 @@ own-checks-mbist:
 	$(MAKE) --no-print-directory mbist-memory-check
 	$(MUTANT9_PROOF)
 	$(MBIST_MAKE) check-floorplan
+	$(MBIST_MAKE) check-floorplan-fault
 	$(MBIST_MAKE) feed-trial
 	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(MBIST_FLOW)/views/dpd.lef
 	python3 scripts/same_slot.py $(ECO_FLOW)/views/dpd.lef $(MBIST_FLOW)/views/dpd.lef --self-test
@@ -831,6 +857,7 @@ ci-bench-periods: eco-source
 	$(MAKE) --no-print-directory bench-guard-check DESIGN_JSON=$(ECO_DIR)/design.json GUARD_CHECK_DIR=$(CI_DIR)/bench_guard_eco
 
 ci-scan: $(FLOW_DIR)/6_detail_place.odb
+	$(MAKE) --no-print-directory check-floorplan-fault
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/6_detail_place.v
 	$(MAKE) --no-print-directory scan-shift-fault NETLIST=$(FLOW_DIR)/6_detail_place.v
 	$(MAKE) --no-print-directory xprop NETLIST=$(FLOW_DIR)/6_detail_place.v

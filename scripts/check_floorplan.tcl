@@ -26,7 +26,8 @@ set target_aspect 1.4
 set target_halo 20.0
 set target_top_layer Metal5
 set chain_clocks {clk 7 pclk 1}
-set synchroniser_first_stages {*stage1* *stage\[0\]*}
+# The braces keep the backslashes of a pattern with brackets, which list parsing would drop.
+set synchroniser_first_stages {*stage1* {*stage\[0\]*}}
 set port_table {
     west  {in_data in_valid}
     east  {dac_data dac_valid dac_sync}
