@@ -143,4 +143,7 @@ B7        ``release_1_5.rst``               CI from a clean clone at commit 498d
                                             proof: passed in 17.2 minutes
 B8        ``release_1_5.rst``               CI from a clean clone at commit f9f0a71 on an idle machine:
                                             passed in 19.1 minutes
+P3        ``scan_chain_end.rst``            the floorplan and scan check on placed copies whose chain
+                                            ends on ``u_rst_clk.stage[0]``: passed them at 3299f53,
+                                            fails them once the pattern is braced (914b37f)
 ========  ================================  ==========================================================

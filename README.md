@@ -520,7 +520,7 @@ sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release; for release 1.4's two configurations their lock and design checks; for release 1.5 (`dpd-mbist`) its lock, design, bench, coverage and mutant checks (started in the background at the beginning), the proof that mutant 9 is equivalent from reset, its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off. The memory checker (`make mbist-memory-check`, a Verilator build and about 7 minutes) is left out of CI for time; it runs in `own-checks-mbist` and in sign-off's faults check |
+| `make ci` | the test command: model vectors up to date, sign-off's lock, design, bench, coverage and mutant checks, the handshake crossing check on the RTL, synthesis and the flow through legal placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, scan shift and four-state reset runs, the floorplan and scan check seen failing on a copy of the placed layout whose chain ends on the first stage of the `clk` reset synchroniser (`make check-floorplan-fault`, also in each placed configuration's own checks), the release 1.1 patch applied with the ECO configuration's lock, design and bench checks, and for the 125 MHz grade its lock, design and bench checks (the bench at 8.0 ns), its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off; then both testbenches on their RTL at 7.5, 7.8, 8.0, 8.54, 8.56, 8.695, 9.03 and 10 ns, and the testbench's input guard seen failing on a planted release; for release 1.4's two configurations their lock and design checks; for release 1.5 (`dpd-mbist`) its lock, design, bench, coverage and mutant checks (started in the background at the beginning), the proof that mutant 9 is equivalent from reset, its synthesis and flow through legal placement with the floorplan and scan check, the proof of its placed netlist against the patched RTL and its early sign-off. The memory checker (`make mbist-memory-check`, a Verilator build and about 7 minutes) is left out of CI for time; it runs in `own-checks-mbist` and in sign-off's faults check |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | floorplan, scan, power grid, placement and scan stitching |
 | `make final gds` | clock trees, repair, routing, fill, ECO stage, final files and GDS |
