@@ -146,4 +146,6 @@ B8        ``release_1_5.rst``               CI from a clean clone at commit f9f0
 P3        ``scan_chain_end.rst``            the floorplan and scan check on placed copies whose chain
                                             ends on ``u_rst_clk.stage[0]``: passed them at 3299f53,
                                             fails them once the pattern is braced (914b37f)
+B9        ``scan_chain_end.rst``            CI from a clean clone at commit d3155bc, with the bad-layout
+                                            run of the floorplan and scan check: passed in 14.6 minutes
 ========  ================================  ==========================================================

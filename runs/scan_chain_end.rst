@@ -64,3 +64,14 @@ passed as it had. The mended check was not run on the ECO and decap
 configurations, which the flow does not place; they keep the chains of the
 layouts that they edit. Only ``u_rst_clk.stage[0]`` was moved; the other two
 reset synchronisers rest on the same pattern.
+
+CI from a clean clone at commit d3155bc, with an empty ``HOME`` (run B9),
+passed in 873 s (14.6 minutes) on an idle machine, the bad-layout run
+included:
+
+::
+
+    make --no-print-directory check-floorplan-fault
+    check_floorplan: 1 violations
+    check-floorplan-fault: the check failed the chain that ends on u_rst_clk.stage[0]$_DFF_PN0_, as it must
+    ci: every step passed
