@@ -14,22 +14,28 @@ Hand-off views
 and ``make signoff`` builds them in the same run that signs the block off.
 Release 1.0 lists each file with its size and SHA-256 in *Runs*.
 
-=======================  ======================================================
-view                     contents
-=======================  ======================================================
-``dpd.gds``              layout, with the kit's cells and the four SRAMs merged
-``dpd.lef``              abstract: outline, pins, obstructions on Metal1 to
-                         Metal5 and TopMetal1, opened around each pin
-``dpd.v``                final netlist, with scan chains and clock trees
-``dpd_max.spef``,        parasitics at maximum and minimum RC: the nominal
-``dpd_min.spef``         extraction with capacitance +12% and -12%
-``dpd_slow.lib``         timing model at the slow corner (1.08 V, 125 C) with
-                         maximum RC
-``dpd_fast.lib``         timing model at the fast corner (1.32 V, -40 C) with
-                         minimum RC
-``dpd_func.sdc``,        the block's constraints by mode, as written after the
-``dpd_shift.sdc``        clock tree; each stands alone
-=======================  ======================================================
++-------------------+--------------------------------------------------------+
+| view              | contents                                               |
++===================+========================================================+
+| ``dpd.gds``       | layout, with the kit's cells and the four SRAMs merged |
++-------------------+--------------------------------------------------------+
+| ``dpd.lef``       | abstract: outline, pins, obstructions on Metal1 to     |
+|                   | Metal5 and TopMetal1, opened around each pin           |
++-------------------+--------------------------------------------------------+
+| ``dpd.v``         | final netlist, with scan chains and clock trees        |
++-------------------+--------------------------------------------------------+
+| ``dpd_max.spef``, | parasitics at maximum and minimum RC: the nominal      |
+| ``dpd_min.spef``  | extraction with capacitance +12% and -12%              |
++-------------------+--------------------------------------------------------+
+| ``dpd_slow.lib``  | timing model at the slow corner (1.08 V, 125 C) with   |
+|                   | maximum RC                                             |
++-------------------+--------------------------------------------------------+
+| ``dpd_fast.lib``  | timing model at the fast corner (1.32 V, -40 C) with   |
+|                   | minimum RC                                             |
++-------------------+--------------------------------------------------------+
+| ``dpd_func.sdc``, | the block's constraints by mode, as written after the  |
+| ``dpd_shift.sdc`` | clock tree; each stands alone                          |
++-------------------+--------------------------------------------------------+
 
 Each timing model is written in a session that holds only its own corner,
 because with both corners loaded the fast model would take the slow
@@ -114,21 +120,24 @@ the grade. No cell, wire, pin or strap of those layouts moved or changed, and
 no net was routed again (sign-off's frozen check), so a floorplan and chip
 routing made for them stand. Per view:
 
-===================  ==========================================================
-view                 against release 1.1 or the grade
-===================  ==========================================================
-``dpd.gds``          decap cells where fillers stood, all else as before
-``dpd.lef``,         byte-identical
-``dpd.v``,
-``dpd_func.sdc``,
-``dpd_shift.sdc``
-``dpd_lvs.v``        new: every cell with its supply pins, decap cells
-                     included, for LVS against ``dpd.gds``
-``dpd_max.spef``,    extracted again: the decap cells' Metal1 lies under the
-``dpd_min.spef``,    signal wires and adds a little capacitance to them
-``dpd_slow.lib``,
-``dpd_fast.lib``
-===================  ==========================================================
++-------------------+---------------------------------------------------------+
+| view              | against release 1.1 or the grade                        |
++===================+=========================================================+
+| ``dpd.gds``       | decap cells where fillers stood, all else as before     |
++-------------------+---------------------------------------------------------+
+| ``dpd.lef``,      | byte-identical                                          |
+| ``dpd.v``,        |                                                         |
+| ``dpd_func.sdc``, |                                                         |
+| ``dpd_shift.sdc`` |                                                         |
++-------------------+---------------------------------------------------------+
+| ``dpd_lvs.v``     | new: every cell with its supply pins, decap cells       |
+|                   | included, for LVS against ``dpd.gds``                   |
++-------------------+---------------------------------------------------------+
+| ``dpd_max.spef``, | extracted again: the decap cells' Metal1 lies under the |
+| ``dpd_min.spef``, | signal wires and adds a little capacitance to them      |
+| ``dpd_slow.lib``, |                                                         |
+| ``dpd_fast.lib``  |                                                         |
++-------------------+---------------------------------------------------------+
 
 Time the block with ``dpd.v`` and the models or parasitics; it holds no
 decap or filler cell, since they have no signal pin. Compare layout and
@@ -200,16 +209,16 @@ The supply feed rule below counts from the block's south edge, and the block's
 TopMetal1 straps run north to south, so a copy can be placed in four
 orientations:
 
-===============  ==============================================================
-orientation      what the chip's TopMetal2 grid needs
-===============  ==============================================================
-R0, MY           the copy's south edge 37.5 um below a ``VDD`` strap of the
-                 grid (modulo 150 um)
-MX, R180         the copy's north edge, which is then the block's south edge,
-                 37.5 um above a ``VDD`` strap of the grid (modulo 150 um)
-R90 and the      not allowed: the block's TopMetal1 straps would run parallel
-other turns      to the chip's TopMetal2 straps
-===============  ==============================================================
+=======================  ==============================================================
+orientation              what the chip's TopMetal2 grid needs
+=======================  ==============================================================
+R0, MY                   the copy's south edge 37.5 um below a ``VDD`` strap of the
+                         grid (modulo 150 um)
+MX, R180                 the copy's north edge, which is then the block's south edge,
+                         37.5 um above a ``VDD`` strap of the grid (modulo 150 um)
+R90 and the other turns  not allowed: the block's TopMetal1 straps would run parallel
+                         to the chip's TopMetal2 straps
+=======================  ==============================================================
 
 The die is 1,194.48 um high, which is not a multiple of 150 um, so a copy
 flipped north to south sits 80.52 um higher on the grid (modulo 150 um) than
@@ -260,17 +269,20 @@ port         what the chip must provide
 The clock trees are built inside the block. Their insertion delay from the
 clock ports, from the routed clock reports of release 1.0 (run S8), is:
 
-============================  =====================  =====================
-sinks                         slow, max RC (ns)      fast, min RC (ns)
-============================  =====================  =====================
-``clk`` to the registers      1.342 to 1.486,        0.560 to 0.616,
-                              mean 1.409             mean 0.588
-``clk`` to the SRAM clock     0.499 to 0.502         0.216 to 0.218
-pins (``A_CLK``, ``B_CLK``)
-``clk`` to the clock gates    mean 1.000             mean 0.420
-``pclk`` to the registers     0.448 to 0.479,        0.183 to 0.199,
-                              mean 0.462             mean 0.190
-============================  =====================  =====================
++-----------------------------+-------------------+-------------------+
+| sinks                       | slow, max RC (ns) | fast, min RC (ns) |
++=============================+===================+===================+
+| ``clk`` to the registers    | 1.342 to 1.486,   | 0.560 to 0.616,   |
+|                             | mean 1.409        | mean 0.588        |
++-----------------------------+-------------------+-------------------+
+| ``clk`` to the SRAM clock   | 0.499 to 0.502    | 0.216 to 0.218    |
+| pins (``A_CLK``, ``B_CLK``) |                   |                   |
++-----------------------------+-------------------+-------------------+
+| ``clk`` to the clock gates  | mean 1.000        | mean 0.420        |
++-----------------------------+-------------------+-------------------+
+| ``pclk`` to the registers   | 0.448 to 0.479,   | 0.183 to 0.199,   |
+|                             | mean 0.462        | mean 0.190        |
++-----------------------------+-------------------+-------------------+
 
 In release 1.1 (run U1) the registers' range reaches 1.503 ns at slow and
 0.620 ns at fast, because one of the two new flip-flops, which hang on
@@ -323,34 +335,32 @@ The margins left at each interface, from sign-off's timing in ``func`` in
 release 1.0 (run S8), are below. Each is the worst slack of any path through
 the group's ports, exact as *Runs* explains for that run.
 
-=======================  ==============  ================  ============================
-ports                    setup, slow     hold, fast        worst port (setup, hold)
-=======================  ==============  ================  ============================
-``in_data``,             +2.581 ns       +0.119 ns         ``in_valid``, ``in_data[20]``
-``in_valid``
-``dac_sync``             +1.584 ns       +0.177 ns         ``dac_sync``
-``dac_data``,            +1.635 ns       +0.190 ns         ``dac_valid``,
-``dac_valid``                                              ``dac_data[24]``
-APB inputs               +9.953 ns       +0.094 ns         ``psel``, ``pwdata[2]``
-APB outputs              +10.342 ns      +0.191 ns         ``pslverr``, ``pready``
-=======================  ==============  ================  ============================
+===========================  ==============  ================  =============================
+ports                        setup, slow     hold, fast        worst port (setup, hold)
+===========================  ==============  ================  =============================
+``in_data``, ``in_valid``    +2.581 ns       +0.119 ns         ``in_valid``, ``in_data[20]``
+``dac_sync``                 +1.584 ns       +0.177 ns         ``dac_sync``
+``dac_data``, ``dac_valid``  +1.635 ns       +0.190 ns         ``dac_valid``,
+                                                               ``dac_data[24]``
+APB inputs                   +9.953 ns       +0.094 ns         ``psel``, ``pwdata[2]``
+APB outputs                  +10.342 ns      +0.191 ns         ``pslverr``, ``pready``
+===========================  ==============  ================  =============================
 
 ``pwdata[31:12]`` reach no register and are not timed.
 
 The 125 MHz grade (run S13, ``clk`` at 8.0 ns, the same budgets in
 nanoseconds) leaves these margins:
 
-=======================  ==============  ================  ============================
-ports                    setup, slow     hold, fast        worst port (setup, hold)
-=======================  ==============  ================  ============================
-``in_data``,             +2.296 ns       +0.072 ns         ``in_valid``, ``in_data[1]``
-``in_valid``
-``dac_sync``             +1.216 ns       +0.129 ns         ``dac_sync``
-``dac_data``,            +1.397 ns       +0.137 ns         ``dac_data[13]``,
-``dac_valid``                                              ``dac_data[14]``
-APB inputs               +10.015 ns      +0.099 ns         ``psel``, ``paddr[11]``
-APB outputs              +10.348 ns      +0.192 ns         ``pslverr``, ``pready``
-=======================  ==============  ================  ============================
+===========================  ==============  ================  ============================
+ports                        setup, slow     hold, fast        worst port (setup, hold)
+===========================  ==============  ================  ============================
+``in_data``, ``in_valid``    +2.296 ns       +0.072 ns         ``in_valid``, ``in_data[1]``
+``dac_sync``                 +1.216 ns       +0.129 ns         ``dac_sync``
+``dac_data``, ``dac_valid``  +1.397 ns       +0.137 ns         ``dac_data[13]``,
+                                                               ``dac_data[14]``
+APB inputs                   +10.015 ns      +0.099 ns         ``psel``, ``paddr[11]``
+APB outputs                  +10.348 ns      +0.192 ns         ``pslverr``, ``pready``
+===========================  ==============  ================  ============================
 
 Release 1.2's fast timing model of the grade gave ``in_data`` up to 0.1 ns
 less hold than sign-off's own timing of the same layout. Release 1.3's
@@ -391,20 +401,25 @@ The SRAMs are outside the scan chains. In releases 1.0 to 1.4 their BIST
 ports are tied off, so the chip cannot test the memory arrays through those
 blocks (release 1.5 drives them, see *Memory self-test* below):
 
-==========================================  ====================================
-SRAM pins                                   tied to
-==========================================  ====================================
-``A_BIST_EN``, ``B_BIST_EN``                0 (BIST off)
-``A_BIST_CLK``, ``A_BIST_MEN``,             0
-``A_BIST_WEN``, ``A_BIST_REN``,
-``A_BIST_ADDR``, ``A_BIST_DIN``,
-``A_BIST_BM`` and the same on port B
-``A_DLY``, ``B_DLY``                        1, as the memory's datasheet requires
-``A_BM``                                    all ones (port A writes whole words)
-``A_REN``, ``B_WEN``, ``B_BM``, ``B_DIN``   0 (port A only writes, port B only
-                                            reads)
-``A_DOUT``                                  open
-==========================================  ====================================
++-------------------------------------------+---------------------------------------+
+| SRAM pins                                 | tied to                               |
++===========================================+=======================================+
+| ``A_BIST_EN``, ``B_BIST_EN``              | 0 (BIST off)                          |
++-------------------------------------------+---------------------------------------+
+| ``A_BIST_CLK``, ``A_BIST_MEN``,           | 0                                     |
+| ``A_BIST_WEN``, ``A_BIST_REN``,           |                                       |
+| ``A_BIST_ADDR``, ``A_BIST_DIN``,          |                                       |
+| ``A_BIST_BM`` and the same on port B      |                                       |
++-------------------------------------------+---------------------------------------+
+| ``A_DLY``, ``B_DLY``                      | 1, as the memory's datasheet requires |
++-------------------------------------------+---------------------------------------+
+| ``A_BM``                                  | all ones (port A writes whole words)  |
++-------------------------------------------+---------------------------------------+
+| ``A_REN``, ``B_WEN``, ``B_BM``, ``B_DIN`` | 0 (port A only writes, port B only    |
+|                                           | reads)                                |
++-------------------------------------------+---------------------------------------+
+| ``A_DOUT``                                | open                                  |
++-------------------------------------------+---------------------------------------+
 
 Memory self-test
 ~~~~~~~~~~~~~~~~
@@ -449,20 +464,25 @@ not covered.
 
 With the self-test the SRAM pins are driven as follows:
 
-==========================================  ====================================
-SRAM pins                                   driven by
-==========================================  ====================================
-``A_BIST_CLK``, ``B_BIST_CLK``              ``clk``, the same net as ``A_CLK``
-                                            and ``B_CLK``
-``A_BIST_EN``, ``B_BIST_EN``                the self-test, forced low while
-                                            ``test_mode`` is high
-``A_BIST_MEN``, ``A_BIST_WEN``,             the self-test's BIST registers of
-``A_BIST_ADDR``, ``A_BIST_DIN``,            that SRAM
-``B_BIST_MEN``, ``B_BIST_REN``,
-``B_BIST_ADDR``
-``A_BIST_BM``                               all ones
-``A_BIST_REN``, ``B_BIST_WEN``,             0
-``B_BIST_DIN``, ``B_BIST_BM``
-``A_MEN``, ``A_WEN``                        1 except during a test (tied high
-                                            before release 1.5)
-==========================================  ====================================
++----------------------------------+------------------------------------+
+| SRAM pins                        | driven by                          |
++==================================+====================================+
+| ``A_BIST_CLK``, ``B_BIST_CLK``   | ``clk``, the same net as ``A_CLK`` |
+|                                  | and ``B_CLK``                      |
++----------------------------------+------------------------------------+
+| ``A_BIST_EN``, ``B_BIST_EN``     | the self-test, forced low while    |
+|                                  | ``test_mode`` is high              |
++----------------------------------+------------------------------------+
+| ``A_BIST_MEN``, ``A_BIST_WEN``,  | the self-test's BIST registers of  |
+| ``A_BIST_ADDR``, ``A_BIST_DIN``, | that SRAM                          |
+| ``B_BIST_MEN``, ``B_BIST_REN``,  |                                    |
+| ``B_BIST_ADDR``                  |                                    |
++----------------------------------+------------------------------------+
+| ``A_BIST_BM``                    | all ones                           |
++----------------------------------+------------------------------------+
+| ``A_BIST_REN``, ``B_BIST_WEN``,  | 0                                  |
+| ``B_BIST_DIN``, ``B_BIST_BM``    |                                    |
++----------------------------------+------------------------------------+
+| ``A_MEN``, ``A_WEN``             | 1 except during a test (tied high  |
+|                                  | before release 1.5)                |
++----------------------------------+------------------------------------+

@@ -57,9 +57,9 @@ address                     name      access  field               reset
 0x008                       COMMIT    WO      any write commits   reads as 0
 0x00C                       STATUS    RW1C    0 clamped high,     0
                                               1 clamped low
-0x010                       MBIST_    WO      any write starts    reads as 0
+0x010                       MBIST\_   WO      any write starts    reads as 0
                             CTRL              a memory self-test
-0x014                       MBIST_    RO      18:0, see *Memory   0
+0x014                       MBIST\_   RO      18:0, see *Memory   0
                             STATUS            self-test*
 0x100, 0x140                DECAY     RW      11:0 ``d``          0
 0x104, 0x144                DECAY2    RW      11:0 ``d2``         0
@@ -166,34 +166,34 @@ and its output appears after edge ``t + 13``. The strobe needs no
 Where requests meet
 -------------------
 
-================================================  ==============================================================
-case                                              outcome
-================================================  ==============================================================
-APB write to a shadow during a commit             cannot happen: the commit's transfer holds the slave until
-                                                  every unit has loaded, so the write waits with ``pready`` low
-APB read of a shadow during a commit              waits likewise
-commit and clear tag on the same word             the word sees the new coefficients and a cleared state
-``dac_sync`` high on consecutive edges            every tagged word clears; the stream restarts at the last one
-delay change by commit                            takes effect at the committed word; for a new odd delay the
-                                                  earlier sample of that tap is zero in the first word only
-                                                  (*Odd delays across a commit*)
-SRAM port A and port B on one address, one edge   never happens, at any delay from 8 to 1000
-``in_valid`` low                                  the word enters as two zero samples; its output still
-                                                  carries the correction tails, and ``dac_valid`` stays high
-                                                  if a valid word has been taken since the last ``rst_n``
-two writes to one shadow before a commit          the last one counts
-clamp and ``STATUS`` clear on the same ``clk``    the bit of that clamp's kind is set after the edge; each
-edge                                              bit is judged alone
-read of ``STATUS`` on the edge of a clamp         returns the bit as before the edge; the next read returns
-                                                  it set
-read or clear of ``STATUS`` during a commit       waits like any other access until the core has finished
-                                                  the commit (every unit loaded); clamps during the commit
-                                                  set their bits
-``STATUS`` clear held through a ``presetn``       performed once or twice (see *Resets and the APB
-pulse                                             handshake*); the second has the effect of one clear at the
-                                                  later edge, so a clamp before the transfer's ``pready``
-                                                  may be cleared and one after it never is
-================================================  ==============================================================
+===================================================  ==============================================================
+case                                                 outcome
+===================================================  ==============================================================
+APB write to a shadow during a commit                cannot happen: the commit's transfer holds the slave until
+                                                     every unit has loaded, so the write waits with ``pready`` low
+APB read of a shadow during a commit                 waits likewise
+commit and clear tag on the same word                the word sees the new coefficients and a cleared state
+``dac_sync`` high on consecutive edges               every tagged word clears; the stream restarts at the last one
+delay change by commit                               takes effect at the committed word; for a new odd delay the
+                                                     earlier sample of that tap is zero in the first word only
+                                                     (*Odd delays across a commit*)
+SRAM port A and port B on one address, one edge      never happens, at any delay from 8 to 1000
+``in_valid`` low                                     the word enters as two zero samples; its output still
+                                                     carries the correction tails, and ``dac_valid`` stays high
+                                                     if a valid word has been taken since the last ``rst_n``
+two writes to one shadow before a commit             the last one counts
+clamp and ``STATUS`` clear on the same ``clk`` edge  the bit of that clamp's kind is set after the edge; each
+                                                     bit is judged alone
+read of ``STATUS`` on the edge of a clamp            returns the bit as before the edge; the next read returns
+                                                     it set
+read or clear of ``STATUS`` during a commit          waits like any other access until the core has finished
+                                                     the commit (every unit loaded); clamps during the commit
+                                                     set their bits
+``STATUS`` clear held through a ``presetn`` pulse    performed once or twice (see *Resets and the APB
+                                                     handshake*); the second has the effect of one clear at the
+                                                     later edge, so a clamp before the transfer's ``pready``
+                                                     may be cleared and one after it never is
+===================================================  ==============================================================
 
 Resets and the APB handshake
 ----------------------------
@@ -285,29 +285,28 @@ zero of course also gives a zero tap.
 Events during a test
 ~~~~~~~~~~~~~~~~~~~~
 
-===============================  ==================================================================
-event                            outcome
-===============================  ==================================================================
-``rst_n`` asserted alone         the test stops at once, every ``*_BIST_EN`` falls with every
-                                 enable, and ``MBIST_STATUS`` reads 0; the history restarts as after
-                                 any reset, which masks the undefined SRAM contents; an access in the
-                                 first cycle after the reset ends is answered as after any ``rst_n``
-                                 (*Resets and the APB handshake*), and a later start runs a full test
-``presetn`` asserted alone       the test runs on and its status is kept, because it belongs to the
-                                 ``clk`` domain; the first transfer after ``presetn`` is served as
-                                 after any ``presetn`` and reads the status as it stands
-write to ``MBIST_CTRL`` during   waits in the access phase, like any other transfer, until the
-a commit                         commit has loaded, then starts the test
-write to ``MBIST_CTRL`` during   ignored; the running test goes on and its result is kept
-a test
-commit during a test             loads the new coefficients at its word as usual; new delays take
-                                 effect for the reads after the test; the test goes on
-sync strobe during a test        clears the states at its tagged word as usual; the test goes on; if
-                                 the tagged word reaches the history after ``E``, the history
-                                 restarts at that word instead
-``test_mode`` raised             every ``*_BIST_EN`` falls at once and stays low while ``test_mode``
-                                 is high; the SRAM contents are undefined afterwards, and every
-                                 register holds scan data, so you must assert ``rst_n`` and
-                                 ``presetn`` before you lower ``test_mode``, as after any scan test
-back-to-back tests               a write performed at ``E + 1`` or later starts the next test
-===============================  ==================================================================
+=======================================  ====================================================================
+event                                    outcome
+=======================================  ====================================================================
+``rst_n`` asserted alone                 the test stops at once, every ``*_BIST_EN`` falls with every
+                                         enable, and ``MBIST_STATUS`` reads 0; the history restarts as after
+                                         any reset, which masks the undefined SRAM contents; an access in the
+                                         first cycle after the reset ends is answered as after any ``rst_n``
+                                         (*Resets and the APB handshake*), and a later start runs a full test
+``presetn`` asserted alone               the test runs on and its status is kept, because it belongs to the
+                                         ``clk`` domain; the first transfer after ``presetn`` is served as
+                                         after any ``presetn`` and reads the status as it stands
+write to ``MBIST_CTRL`` during a commit  waits in the access phase, like any other transfer, until the
+                                         commit has loaded, then starts the test
+write to ``MBIST_CTRL`` during a test    ignored; the running test goes on and its result is kept
+commit during a test                     loads the new coefficients at its word as usual; new delays take
+                                         effect for the reads after the test; the test goes on
+sync strobe during a test                clears the states at its tagged word as usual; the test goes on; if
+                                         the tagged word reaches the history after ``E``, the history
+                                         restarts at that word instead
+``test_mode`` raised                     every ``*_BIST_EN`` falls at once and stays low while ``test_mode``
+                                         is high; the SRAM contents are undefined afterwards, and every
+                                         register holds scan data, so you must assert ``rst_n`` and
+                                         ``presetn`` before you lower ``test_mode``, as after any scan test
+back-to-back tests                       a write performed at ``E + 1`` or later starts the next test
+=======================================  ====================================================================

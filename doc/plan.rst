@@ -108,8 +108,9 @@ to 4095) and the gain ``A``:
 With this recipe ``w0 + w1 = 4096 - d2``, so the state's DC gain is exactly one
 and a settled step of height ``X`` gives a settled output of ``(1 + A) X``.
 The floors of the loop and input products can leave the settled output of a
-positive step up to ``3B + 0.5`` LSB from ``(1 + A) X``, below it for a positive
-``A`` and above it for a negative one, with ``B`` as in *Floor residue*; at ``d`` = 4061
+positive step up to ``3B + 0.5`` LSB from ``(1 + A) X``, no higher than
+``(1 + A) X`` rounded half up for a positive ``A`` and no lower for a negative
+one, with ``B`` as in *Floor residue*; at ``d`` = 4061
 (about 0.5 us) and full gain that is about 1 LSB. The recipe cannot express ``d = 0``
 (which needs ``w0 = 4096``); a stage is switched off by ``A = 0``. The time
 constant is ``-T/ln(d/4096)`` with ``T`` = 4.348 ns, one sample at 230 MS/s;
@@ -533,24 +534,22 @@ are taken at the slow corner with the 0.26 ns setup uncertainty and the 5%
 derates. The last column subtracts 0.695 ns from release 1.1's sign-off slack
 (run S10), which is the margin that the released layout would have at 8.0 ns.
 
-=======================  ===============================  =========================  ==============
-path                     budget at 8.0 ns                 release 1.1 slack (ns)     less 0.695 ns
-=======================  ===============================  =========================  ==============
-loop (``iir_loop``)      8.0 ns, one cycle                +1.230                     +0.535
-``clk`` to ``clk``       8.0 ns                           +0.987 (history tap        +0.292
-                                                          commit to the reflection
-                                                          sum)
-SRAM read to capture     8.0 ns plus the SRAM lead        +1.466                     +0.771
-``in_data``,             8.0 - 3.9 = 4.1 ns inside        +2.581                     +1.886
-``in_valid``
-``dac_data``,            8.0 - 5.65 = 2.35 ns after       +1.636                     +0.941
-``dac_valid``            launch
-``dac_sync``             8.0 - 5.65 = 2.35 ns before      +1.584                     +0.889
-                         capture
-``pclk`` to ``clk``      8.0 ns maximum delay             +1.353                     +0.658
-and back
-scan ports in ``func``   25% of 8.0 = 2.0 ns              hold +0.084 (``scan_in``)  unchanged
-=======================  ===============================  =========================  ==============
+============================  ===============================  =========================  ==============
+path                          budget at 8.0 ns                 release 1.1 slack (ns)     less 0.695 ns
+============================  ===============================  =========================  ==============
+loop (``iir_loop``)           8.0 ns, one cycle                +1.230                     +0.535
+``clk`` to ``clk``            8.0 ns                           +0.987 (history tap        +0.292
+                                                               commit to the reflection
+                                                               sum)
+SRAM read to capture          8.0 ns plus the SRAM lead        +1.466                     +0.771
+``in_data``, ``in_valid``     8.0 - 3.9 = 4.1 ns inside        +2.581                     +1.886
+``dac_data``, ``dac_valid``   8.0 - 5.65 = 2.35 ns after       +1.636                     +0.941
+                              launch
+``dac_sync``                  8.0 - 5.65 = 2.35 ns before      +1.584                     +0.889
+                              capture
+``pclk`` to ``clk`` and back  8.0 ns maximum delay             +1.353                     +0.658
+scan ports in ``func``        25% of 8.0 = 2.0 ns              hold +0.084 (``scan_in``)  unchanged
+============================  ===============================  =========================  ==============
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay of the ``clk`` tree (1.41 ns at slow in release 1.1) does not
